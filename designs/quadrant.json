@@ -55,6 +55,7 @@
       "rtl/javelin/core_reset.sv",
       "rtl/javelin/crossbar.sv",
       "rtl/javelin/crossbar_lane.sv",
+      "rtl/javelin/lane_relay.sv",
       "rtl/javelin/javelin.sv",
       "rtl/javelin/register_port.sv",
       "rtl/javelin/stream_arbiter.sv",

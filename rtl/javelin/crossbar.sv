@@ -20,12 +20,31 @@ module crossbar
         localparam int OUT = 8 * s + 2 * q + l;
         localparam int IN = 8 * q + 2 * s + l;
 
-        crossbar_lane u_lane (
+        logic relay_valid;
+        logic [DESC_W-1:0] relay_data;
+        logic relay_ready;
+
+        // A lane that crosses the band is too long for the half cycle left on either side of
+        // its lane register, so a relay placed at the source quadrant takes desc_out first.
+        lane_relay #(
+          .PASS_THROUGH((s < 2) == (q < 2))
+        ) u_relay (
           .clk (clk),
           .rst_n (rst_n),
           .push_valid (desc_out_valid[OUT]),
           .push_data (desc_out_data[DESC_W*OUT +: DESC_W]),
           .push_ready (desc_out_ready[OUT]),
+          .send_valid (relay_valid),
+          .send_data (relay_data),
+          .send_ready (relay_ready)
+        );
+
+        crossbar_lane u_lane (
+          .clk (clk),
+          .rst_n (rst_n),
+          .push_valid (relay_valid),
+          .push_data (relay_data),
+          .push_ready (relay_ready),
           .send_valid (desc_in_valid[IN]),
           .send_data (desc_in_data[DESC_W*IN +: DESC_W]),
           .credit_return ({credit_return[16*q + 4*s + l + 2], credit_return[16*q + 4*s + l]})

@@ -274,7 +274,7 @@ Findings from the first unit runs
 Review of later changes
 -----------------------
 
-Three changes made after the plan were reviewed from the requirements, the plan,
+The changes made after the plan were reviewed from the requirements, the plan,
 the specification and the RTL alone, by working cases through them.
 
 .. list-table::
@@ -321,3 +321,48 @@ the specification and the RTL alone, by working cases through them.
      - None needed.
      - Pick model (5,186,633 states, passes). A directed vault run of the four
        cases passed, but it is not part of the repository's bench.
+   * - L5
+     - Descriptor lanes across the band. The top's first placement (run r1,
+       ideal clocks, slow corner) misses setup by up to 322 ps on 1,262
+       CCLK_A endpoints, all of one shape. In the worst, lane
+       ``g_source[0].g_quadrant[2].g_lane[1]`` drives ``push_ready`` (160 ps
+       from the clock), which reaches quadrant 0's ``desc_out_ready[5]`` after
+       388 ps of wire and buffers. The dispatch turns it into
+       ``desc_out_valid[6]`` in 384 ps, and 600 ps of wire, buffers and lane
+       logic later it arrives at ``send_data[31]`` of lane
+       ``g_source[0].g_quadrant[3].g_lane[0]`` at 1,375 ps, against 1,054 ps
+       required. A lane that crosses the band spans 215 to 365 um, so
+       wherever its registers are placed, either the push side (25% of the
+       period before the dispatch and 30% after it) or the send side (25%)
+       cannot cover the distance.
+     - high
+     - A two-entry relay with registered ready, valid and data in front of
+       each of the 16 lanes that cross the band, placed next to the source
+       quadrant, so that relay to lane and lane ready to relay are full-cycle
+       paths between top registers. The credits stay in the lane, so the
+       refill loop is still three cycles. A read across the band takes one
+       core cycle more.
+     - Top bench on the RTL with the relays: all 12 runs pass, the
+       uncontended read latency is 10 core cycles (9 before, limit 16), and
+       read, write and hot-vault acceptance are unchanged at 1,000, 900 and
+       1,000 permille. Synthesis of the top with the relays: 52,280 logic
+       cells against the limit of 51,000 (46,610 without them, 358 for each
+       relay, 132 of them flops), so the size check fails until the top
+       sheds about 1,300 cells. Placement of run r3: the worst lane path is
+       -26.4 ps (relay ``push_ready`` through quadrant 3's dispatch back into
+       the relay), against -321.8 ps in run r1.
+   * - L6
+     - Scan ports of the north quadrants. The plan puts every scan port on
+       the south edge. The scan pins of quadrants 2 and 3 face the band from
+       the north, so their chains' ports ran over up to 430 um of wire, half
+       of it unbuffered M7 over other quadrants, and missed their half-period
+       budget at placement (run r1): ``scan_out[6]`` by 345.6 ps,
+       ``scan_out[4]`` by 288.5 ps, ``scan_in[7]`` by 212.0 ps and
+       ``scan_in[5]`` by 108.4 ps.
+     - high
+     - Each quadrant's scan ports lie on the west edge, in the channel or
+       band margin beside its band-facing edge, next to its scan pins. The
+       scan clock, ``scan_en`` and the top's own chain stay on the south
+       edge. The floorplan check holds the new sides.
+     - Placement of run r3: no scan port among the failing endpoints of any
+       clock.

@@ -325,6 +325,19 @@ from ``desc_out`` of the source quadrant and read onto ``desc_in`` of the
 destination quadrant. ``desc_out_ready`` is registered: it is high in a cycle
 when the lane can take one more descriptor in that cycle.
 
+A lane whose source link *s* and destination quadrant *q* lie on opposite sides
+of the band, so that (*s* < 2) differs from (*q* < 2), spans 215 to 365 um. That
+is too far for the part of the cycle left on either side of one lane register,
+so each of these 16 lanes takes ``desc_out`` through a relay. The relay is a
+second two-entry FIFO, placed next to the source quadrant's band-facing pins.
+Its ready toward the quadrant, and its valid and data toward the lane, come
+straight from registers, so the relay drives ``desc_out_ready`` with the same
+meaning that the lane has elsewhere. The lane takes the relay's head in every
+cycle in which its own registered ready is high. The relay then passes one
+descriptor a cycle without a gap, and every descriptor on its lane arrives one
+core cycle later. A relay holds no credits and never reorders. A core reset
+empties it and holds its ready low, as it does for the lane.
+
 The top keeps a credit count for each (source link, vault) queue, 64 counts in
 all, reset to ``QUEUE_DEPTH``. The head of a lane goes out on ``desc_in`` in a
 cycle when the count of its queue is above zero, which spends one credit, and the
@@ -334,7 +347,9 @@ in the next cycle, and the count grows at the end of that cycle. The refill loop
 is three cycles: an entry issued in cycle *t* frees a place that a new
 descriptor can fill at the end of cycle *t* + 2, to be picked from cycle *t* + 3.
 One (source link, vault) pair therefore carries at most ``QUEUE_DEPTH``/3
-commands a cycle (0.67 at the planned depth).
+commands a cycle (0.67 at the planned depth). The credits stay in the lane,
+which is placed next to the destination quadrant, so the refill loop passes
+through no relay and is three cycles on every lane.
 
 Vault queues
 ~~~~~~~~~~~~
@@ -622,6 +637,65 @@ counts the quadrant is 328.9 x 66.7 um and the die 337.4 x 506.0 um (170,700
 um2), with channels of 8.2 um between quadrants 0 and 1 and between 2 and 3.
 The outline is stated as final at RTL freeze.
 
+Floorplan
+~~~~~~~~~
+
+The quadrants are horizontal stripes across the die, 0 and 1 south of the
+band and 2 and 3 north of it, with 2 and 3 mirrored about the x axis so that
+every quadrant's band-facing edge looks toward the band. The figures below are
+those that the top's floorplan script writes (run r3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - place (um)
+   * - quadrant 0, 1, 2, 3
+     - x 4.32, at y 4.03, 78.91, 360.73 (mirrored) and 435.61 (mirrored)
+   * - channels between quadrants 0 and 1, and 2 and 3
+     - 8.19 tall
+   * - band
+     - y 145.60 to 360.73
+   * - keep-out, every layer
+     - x 168.70 to 281.18, y 177.39 to 329.13 (10.0% of the die)
+   * - corridors south and north of the keep-out
+     - 31.8 and 31.6 tall
+   * - strip east of the keep-out, no cells
+     - x 281.18 to the core's east edge, y 177.39 to 329.13
+
+The band's west part holds the 32 SRAMs in four rows, links 0 to 3 from south
+to north, with the crossbar, the write path, the throttle and the register
+port between them. Only the write streams to the vault ports run east of the
+keep-out's west edge, through the two corridors. No cell is placed in the strip
+east of the keep-out, because a net from there to the band's west part can
+only pass through a corridor, and global routing overflowed inside the keep-out
+when the write-flit registers were placed there (run r1).
+
+Ports lie on the die's edges as follows. Each link and vault port is level with
+the quadrant pin that it feeds, across the margin that holds its buffer. Each
+quadrant's scan ports lie on the west edge in the channel or band margin beside
+its band-facing edge, next to its scan pins. From the south edge, the scan
+paths of quadrants 2 and 3 ran over 430 um of wire and missed their half-period
+budget by up to 346 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``link*``, ``lclk*``, and ``scan_in[0]`` to ``scan_in[7]`` and
+       ``scan_out[0]`` to ``scan_out[7]`` beside their quadrants
+     - M4, M6 (scan ports M4)
+   * - east
+     - ``vault*``
+     - M4, M6
+   * - south
+     - clocks, ``cclk_sel``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[8]``, ``scan_out[8]`` and the register port
+     - M7
+
 Resets
 ------
 
@@ -774,7 +848,11 @@ to the cycle in which its command is at the vault pin:
      - 1
    * - 7a
      - CCLK
-     - dispatch pops into a crossbar lane
+     - dispatch pops into a crossbar lane or its relay
+     - 1
+   * - 7b
+     - CCLK
+     - relay to the crossbar lane, only on lanes that cross the band
      - 1
    * - 8
      - CCLK
@@ -791,7 +869,7 @@ to the cycle in which its command is at the vault pin:
    * -
      -
      - total
-     - about 10 to 11
+     - about 10 to 11, or 11 to 12 across the band
 
 The limit is 16 core cycles.
 

@@ -293,13 +293,21 @@ if {$level == "javelin"} {
     set band_top $height
   }
 
-  # Keep-out: a placement blockage and an obstruction on every routing layer over one box
-  set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+  # Keep-out: a placement blockage and an obstruction on every routing layer
+  # over one box, and a placement blockage over the strip east of it
+  set blockages [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} \
+    [lmap blockage [$block getBlockages] {$blockage getBBox}]]
   set area 0.0
   set kx1 0
   set kx2 0
-  if {[llength $blockages] == 1} {
+  if {[llength $blockages] == 2} {
     set box [lindex $blockages 0]
+    set strip [lindex $blockages 1]
+    set core [$block getCoreArea]
+    item "strip east of the keep-out without cells" \
+      [format "%.2f %.2f %.2f %.2f" [um [$strip xMin]] [um [$strip yMin]] [um [$strip xMax]] [um [$strip yMax]]] \
+      "keep-out's east edge to the core's, its height" \
+      [expr {[$strip xMin] == [$box xMax] && [$strip xMax] == [$core xMax] && [$strip yMin] == [$box yMin] && [$strip yMax] == [$box yMax]}]
     set kx1 [um [$box xMin]]
     set kx2 [um [$box xMax]]
     set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
@@ -332,7 +340,7 @@ if {$level == "javelin"} {
       [expr {[um [$box yMin]] >= $band_bottom && [um [$box yMax]] <= $band_top}]
     item "keep-out blocks every routing layer" [expr {$missing == {} ? "all" : "not $missing"}] "all" [expr {$missing == {}}]
   } else {
-    item "keep-out placement blockages" [llength $blockages] "1" 0
+    item "keep-out and strip placement blockages" [llength $blockages] "2" 0
   }
 
   # SRAMs: four groups of eight in the band's west part, links 0 and 1 south, pins facing east
@@ -370,11 +378,16 @@ if {$level == "javelin"} {
   set illegal [macro_problems]
   item "macros legal" "[llength $illegal] problems" "0" [expr {$illegal == {}}]
 
-  # Pins: links west and vaults east, level with their quadrant pins; the rest south on M7
+  # Pins: links west and vaults east, level with their quadrant pins, the
+  # quadrants' scan ports west beside them, and the rest south on M7
   check_pins $block {
     link* west {M4 M6}
     lclk* west {M4 M6}
     vault* east {M4 M6}
+    {scan_in\[8\]} south {M7}
+    {scan_out\[8\]} south {M7}
+    scan_in* west {M4}
+    scan_out* west {M4}
     * south {M7}
   }
 

@@ -22,32 +22,46 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Cut the rows there too, because the global placer spreads cells over a
+# Cut the rows in a box, because the global placer spreads cells over a
 # placement blockage and the detailed placer then cannot legalize them. The
-# rows that touch it go as well, since the obstruction cuts their outer rail.
-set cut 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] < [dbu $y1] || [$box yMin] > [dbu $y2] || [$box xMax] <= [dbu $x1] || [$box xMin] >= [dbu $x2]} {
-    continue
+# rows that touch it go as well, since an obstruction cuts their outer rail.
+proc cut_rows {block x1 y1 x2 y2} {
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < [dbu $y1] || [$box yMin] > [dbu $y2] || [$box xMax] <= [dbu $x1] || [$box xMin] >= [dbu $x2]} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left_sites [expr {([dbu $x1] - [$box xMin]) / $site_width}]
+    set right_start [expr {[$box xMin] + int(ceil(double([dbu $x2] - [$box xMin]) / $site_width)) * $site_width}]
+    set right_sites [expr {([$box xMax] - $right_start) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $left_sites $site_width
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_start [$box yMin] $orient HORIZONTAL $right_sites $site_width
+    }
+    incr cut
   }
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set left_sites [expr {([dbu $x1] - [$box xMin]) / $site_width}]
-  set right_start [expr {[$box xMin] + int(ceil(double([dbu $x2] - [$box xMin]) / $site_width)) * $site_width}]
-  set right_sites [expr {([$box xMax] - $right_start) / $site_width}]
-  odb::dbRow_destroy $row
-  if {$left_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $left_sites $site_width
-  }
-  if {$right_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $right_start [$box yMin] $orient HORIZONTAL $right_sites $site_width
-  }
-  incr cut
+  return $cut
 }
+set cut [cut_rows $block $x1 $y1 $x2 $y2]
 puts [format "macros: keep-out (%.3f, %.3f) to (%.3f, %.3f), %d rows cut" $x1 $y1 $x2 $y2 $cut]
+
+# Keep cells out of the strip east of the keep-out, between the corridors.
+# Nets from there to the band's west part can only pass through the corridors,
+# yet global routing first takes the straight line through the keep-out: in
+# run r1 the write-flit registers placed there left 20,000 overflowing edges
+# inside it.
+set core_east [um [[$block getCoreArea] xMax]]
+create_blockage -region [list $x2 $y1 $core_east $y2]
+set cut [cut_rows $block $x2 $y1 $core_east $y2]
+puts [format "macros: east strip (%.3f, %.3f) to (%.3f, %.3f), %d rows cut" $x2 $y1 $core_east $y2 $cut]
 
 # SRAM groups in the band's west part, one quarter of the band each from
 # south to north for links 0 to 3, so that links 0 and 1 sit in the south

@@ -52,6 +52,46 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: $aligned link and vault pins level with their quadrant pins"
 
+# West edge: each quadrant's scan ports in the gap beside its band-facing edge,
+# level with its scan pins. From the south edge, the north quadrants' chains
+# missed their half-period port budget by up to 346 ps over 430 um of wire.
+set scan_layer [$tech findLayer M4]
+set scan_tracks [[$block findTrackGrid $scan_layer] getGridY]
+set scan_width [um [$scan_layer getWidth]]
+set scan_pitch 0.768
+set scan_placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != "quadrant"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set mirrored [expr {[$inst getOrient] == "MX"}]
+  set edge [um [expr {$mirrored ? [$outline yMin] : [$outline yMax]}]]
+  set step [expr {$mirrored ? -$scan_pitch : $scan_pitch}]
+  set index 1
+  foreach pin {scan_in[0] scan_out[0] scan_in[1] scan_out[1]} {
+    set net [[$inst findITerm $pin] getNet]
+    set bterms [expr {$net == "NULL" ? {} : [$net getBTerms]}]
+    if {[llength $bterms] != 1} {
+      error "pins: [$inst getName]/$pin reaches no single port"
+    }
+    set name [[lindex $bterms 0] getName]
+    set wanted [dbu [expr {$edge + $index * $step}]]
+    set track [lindex $scan_tracks 0]
+    foreach candidate $scan_tracks {
+      if {abs($candidate - $wanted) < abs($track - $wanted)} {
+        set track $candidate
+      }
+    }
+    place_pin -pin_name $name -layer M4 -location [list [expr {2 * $scan_width}] [um $track]] \
+      -pin_size [list [expr {4 * $scan_width}] $scan_width] -force_to_die_boundary
+    set south [lsearch -all -inline -not -exact $south $name]
+    incr scan_placed
+    incr index
+  }
+}
+puts "pins: $scan_placed quadrant scan pins on the west edge"
+
 # South edge, under the band's west part: clocks and test, scan, then the register port
 set width [um [$die dx]]
 set bands {

@@ -53,7 +53,7 @@ signoff: cells
 	$(MAKE) handoff
 	@failed=""; \
 	signoff run signoff/quadrant.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/quadrant -j $(SIGNOFF_JOBS) || failed="$$failed quadrant"; \
-	signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/javelin -j $(SIGNOFF_JOBS) || failed="$$failed javelin"; \
+	signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/javelin -j $(SIGNOFF_JOBS) || failed="$$failed javelin"; \
 	$(MAKE) targets || failed="$$failed targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 
@@ -65,6 +65,8 @@ targets:
 	@failed=""; \
 	run() { name=$$1; shift; echo "targets: $$name"; "$$@" || failed="$$failed, $$name"; }; \
 	run "clock switch" tests/clock_switch/run.sh; \
+	run "clock switch, netlist at SS" tests/clock_switch/netlist.sh $(JAVELIN_FINAL)/6_final.odb $(JAVELIN_FINAL)/6_final.spef ss; \
+	run "clock switch, netlist at FF" tests/clock_switch/netlist.sh $(JAVELIN_FINAL)/6_final.odb $(JAVELIN_FINAL)/6_final.spef ff; \
 	run "four-state reset" tests/four_state/run.sh; \
 	run "scan shift, quadrant" tests/scan_shift/run.sh quadrant $(QUADRANT_FINAL)/6_final.odb; \
 	run "scan shift, top" tests/scan_shift/run.sh javelin $(JAVELIN_FINAL)/6_final.odb $(QUADRANT_FINAL)/6_final.odb; \

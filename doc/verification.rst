@@ -1082,6 +1082,175 @@ The four-state simulation does not check the following:
   count;
 - the placed and routed netlists with their scan flops.
 
+Clock switch on the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/clock_switch/netlist.sh`` repeats the clock switch of
+``tests/clock_switch/run.sh`` on the top's layout, with the delays of one
+corner. Give it the top's database, its parasitics and the corner, and run each
+corner on its own:
+
+.. code-block:: text
+
+   tests/clock_switch/netlist.sh build/flow/javelin/results/asap7/javelin/r1/6_final.odb \
+       SS.spef ss
+   tests/clock_switch/netlist.sh build/flow/javelin/results/asap7/javelin/r1/6_final.odb \
+       FF.spef ff
+
+Give the SPEF extracted at the corner that you name. Seeds may follow the
+corner (1 to 4 by default). In place of a SPEF you can write ``placement``, and
+the parasitics are then estimated from the placement. The quadrant's timing
+view of the corner (``quadrant_slow.lib`` or ``quadrant_fast.lib``) is taken
+from the quadrant's flow results of the database's variant, unless
+``QUADRANT_LIB`` names another. Each corner
+takes about a minute and 1.2 GB and writes only under
+``build/clock_switch_sdf/``.
+
+The simulation covers the cone of the core clock, not the whole top. An
+``openroad`` session (``clock_cone.tcl``) reads the LVT and RVT cells of the
+corner, the SRAM's typical view and the quadrant's view. It walks back from
+every quadrant's ``cclk`` to the root of the CCLK tree, then forward over the
+whole tree to every macro clock pin, and from those pins back through every
+input of every cell to the ports. The cone therefore holds both muxes, their
+enables and synchronizers and every tree path to a quadrant or SRAM clock pin
+(190 cells in run ``r1``). It must reach ``cclk_a``, ``cclk_b``, ``cclk_sel``,
+``sclk`` and ``test_mode`` and no other port than ``core_rst_n``. The SDF is
+written for the whole top, so that every net keeps its full load, and then
+cut down to the cone. The clock ports are driven by the same cell as in the
+constraints, which sets their slew. Timing checks are left out of the SDF,
+because Icarus does not apply them.
+
+Icarus simulates the cone with cell models that ``cone_cells.tcl`` writes from
+the Liberty functions and arcs, each arc as a specify path. It takes the
+maximum of each SDF triple. The testbench
+(``clock_switch_netlist_tb.sv``) drives ``cclk_a`` at 1.1111 ns, ``cclk_b`` at
+1.6667 ns and ``sclk`` at 10 ns, each at a random phase, with ``test_mode`` at
+0. After the mux has settled from its unknown start state, it switches F1 to
+F2 and back eight times at random moments. A pulse counts as steady state
+when it ends more than ten CCLK_B cycles after the last move of
+``cclk_sel``.
+
+At every quadrant ``cclk`` pin the run reports the shortest high and low
+pulse, overall, during switches and in steady state in each mode, the delay
+from the source pin, and the length of each switch in cycles of CCLK_B. A run
+passes when no pulse is shorter than the specification's bound (555.6 ps, half
+of CCLK_A) and every switch completes within eight cycles. A steady-state pulse
+below the bound is reported as a miss caused by the tree, with its figure. The
+SRAM clock pins are measured and printed but not judged. The run also checks
+each enable of the glitch-free mux against the clock at its gate, because an
+enable that moves while that clock is high cuts a pulse there, even when the
+tree later filters it.
+
+The script fails on any of the following:
+
+- an SRAM clock pin that is not on the CCLK tree, or a quadrant ``cclk`` that
+  is not;
+- a cone cell without its full set of delay paths in the SDF, a cone wire
+  without a delay, a conditional delay, or a cone net that the SPEF leaves out;
+- any ``SDF`` message from Icarus;
+- a pin that does not settle or that has no delay from its source.
+
+A path that the SDF misses keeps its model delay of 100 ns, so it cannot pass
+unseen.
+
+Results of run ``r1``
+^^^^^^^^^^^^^^^^^^^^^
+
+The only top database with a clock tree is ``4_cts.odb`` of run ``r1``, so the
+figures below use parasitics estimated from placement (``placement``). A SPEF
+that ``estimate_parasitics`` wrote for the same database gave the same figures
+within 0.001 ps. The slow corner's source-to-pin delay at ``u_quadrant2``
+(753.7 ps) and its pulse widths match the rise and fall arrivals that
+OpenSTA reports for the same pin. Both corners fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (quadrant ``cclk`` pins)
+     - SS
+     - FF
+   * - shortest pulse in steady state
+     - 531.824 ps (low, F1, ``u_quadrant2``)
+     - 543.298 ps (high, F1, ``u_quadrant2``)
+   * - shortest pulse during switches
+     - 531.824 ps
+     - 499.675 ps (first CCLK_A pulse)
+   * - steady F2 pulses
+     - 790.358 to 876.308 ps
+     - 824.327 to 842.339 ps
+   * - longest switch (four seeds)
+     - 5.70 cycles
+     - 5.66 cycles
+   * - delay from ``cclk_a`` in F1
+     - 706.4 to 753.9 ps
+     - 480.9 to 516.4 ps
+   * - ``enable0`` at ``u_gate0``
+     - moves 50.3 ps after the clock falls
+     - moves 598 ps after the clock falls, while it is high
+   * - ``enable1`` at ``u_gate1``
+     - moves 2.3 ps after the clock falls
+     - moves 2.9 ps after the clock falls
+   * - SRAM clock pins on the tree
+     - 47 of 64
+     - 47 of 64
+
+The steady-state miss is the tree's own duty-cycle distortion. At the slow
+corner a rising edge of ``cclk_a`` reaches ``u_quadrant2/cclk`` 23.7 ps sooner,
+relative to its period, than a falling edge. The largest shares come from the
+static mux (``u_test_mux/u_leg0``, ``u_test_mux/u_out`` and the three buffers
+placed between them) and from the tree's root buffer ``clkbuf_0_cclk``.
+
+The switch miss at FF comes from the enable flops of the glitch-free mux. The
+tree builder balanced their clocks with the other CCLK_A and CCLK_B sinks, so
+``enable0`` is clocked about 1.09 ns after the falling edge of ``cclk_a``
+reaches ``u_gate0`` at SS, and about half a period after it at FF. At FF the
+enable therefore moves during the high phase and shortens the first CCLK_A
+pulse after a switch to 499.7 ps. ``enable1`` moves 2 to 3 ps after its clock
+falls at both corners, which leaves no margin. The 17 SRAM clock pins that are
+missing hang on clock gates of the crossbar lanes, so their clock stops
+whenever those lanes are idle, and they are not simulated.
+
+The script was seen to fail on scratch copies of the slow corner's files. The
+baseline was the SDF with the larger of the rise and fall delay on both edges,
+which passes with every pulse at 555.556 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change to the baseline
+     - result
+   * - fall delay of ``clkbuf_leaf_7_cclk`` 5 ps above its rise delay
+     - low pulses of 550.556 ps at ``u_quadrant2/cclk``, ``MISS`` and ``FAIL``
+   * - ``CLK`` to ``QN`` of the ``enable0`` flop raised by 600 ps
+     - ``enable0`` moves while its clock is high, high pulses of 97.6 ps
+       during switches, ``FAIL``
+   * - the entry of ``clkbuf_leaf_7_cclk`` removed
+     - ``u_quadrant2/cclk`` does not settle and has no steady clock after
+       the switches, ``FAIL``
+   * - the instance name of ``clkbuf_leaf_7_cclk`` misspelt
+     - ``SDF ERROR`` from Icarus, ``FAIL``
+   * - a SPEF without the net ``clknet_leaf_7_cclk``
+     - fault ``the parasitics have no net clknet_leaf_7_cclk``, ``FAIL``
+   * - a truncated database
+     - ``the cone session failed``, ``FAIL``
+
+The simulation does not check the following:
+
+- setup, hold and metastability in the synchronizers, because timing checks
+  are not applied;
+- the early delays of each corner, because the maximum of each SDF triple is
+  used;
+- the delay of the cell that drives each clock port, of which only the slew is
+  modelled;
+- whether a runt pulse survives the tree, because Icarus drops a pulse shorter
+  than a cell's delay, which is why the enables are checked at the gates;
+- the quadrant's own tree, because the quadrants are black boxes, and the
+  SRAM clock pins behind clock gates;
+- the shift mode and changes of ``test_mode``;
+- a routed database and its extracted SPEF, which do not exist yet.
+
 Target scripts
 --------------
 

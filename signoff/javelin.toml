@@ -1,10 +1,11 @@
 # Javelin-ARB top level: sign-off configuration
-include = "signoff/javelin.limits.toml"
+include = ["signoff/javelin.limits.toml", "signoff/javelin.bumps.toml"]
 design = "design.json"
 
-# flow variant of the databases; make passes it with -D
+# flow variants of the databases, the top's and the quadrant's; make passes them with -D
 [vars]
 variant = "base"
+quadrant_variant = "base"
 
 [files]
 synth = "build/flow/javelin/results/asap7/javelin/$variant/1_2_yosys.v"
@@ -75,6 +76,6 @@ reason = "byte-address bits and data bits above the widest register are ignored,
 # the hardened partition, four copies, with the views that its flow writes
 [[macro]]
 name = "quadrant"
-lef = "build/flow/quadrant/results/asap7/quadrant/$variant/quadrant.lef"
-gds = "build/flow/quadrant/results/asap7/quadrant/$variant/6_final.gds"
-lib = { slow = "build/flow/quadrant/results/asap7/quadrant/$variant/quadrant_slow.lib", fast = "build/flow/quadrant/results/asap7/quadrant/$variant/quadrant_fast.lib", typical = "build/flow/quadrant/results/asap7/quadrant/$variant/quadrant_typical.lib" }
+lef = "build/flow/quadrant/results/asap7/quadrant/$quadrant_variant/quadrant.lef"
+gds = "build/flow/quadrant/results/asap7/quadrant/$quadrant_variant/6_final.gds"
+lib = { slow = "build/flow/quadrant/results/asap7/quadrant/$quadrant_variant/quadrant_slow.lib", fast = "build/flow/quadrant/results/asap7/quadrant/$quadrant_variant/quadrant_fast.lib", typical = "build/flow/quadrant/results/asap7/quadrant/$quadrant_variant/quadrant_typical.lib" }

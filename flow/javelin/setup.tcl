@@ -9,11 +9,13 @@ source $::env(PROJECT_ROOT)/flow/javelin/die.tcl
 set ::quadrants {u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3}
 
 # Power lattice: M8 straps over the quadrants' M6 straps, M7 straps across
-# both, M9 straps under the bumps (30 um a rail)
+# both, M9 straps under the bumps (30 um a rail, 12 um pads, so that a VDD
+# and a VSS pad half a pitch apart both ways stay clear of each other)
 set ::strap_pitch 5.76
 set ::m7_pitch 23.04
 set ::m8_width 1.6
 set ::bump_pitch 30.0
+set ::bump_pad 12.0
 
 # SRAMs, with their pins on M4 tracks and their rails on rows (2.16 um is
 # the least common step of the 0.048 um track and the 0.27 um row)

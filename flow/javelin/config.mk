@@ -58,8 +58,10 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
 
 # Clock tree, LVT buffers for insertion delay and the same number of levels
-# behind the clock gates as beside them. Timing repair waits for the
-# constraints to be read again against the built tree.
+# behind the clock gates as beside them. Splitting the gates into leaf gates,
+# as in the quadrant, left the top worse in run r4 (setup TNS -205 ns against
+# -22 ns in run r3 after the tree). Timing repair waits for the constraints to
+# be read again against the built tree.
 export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -72,6 +74,9 @@ export HOLD_SLACK_MARGIN = 15
 # lanes are rebuilt for timing (flow/javelin/post_cts.tcl says why)
 export TOP_SETUP_REPAIR ?= 0
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

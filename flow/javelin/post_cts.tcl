@@ -1,14 +1,55 @@
 # Top timing repair against the built tree
 source $::env(PROJECT_ROOT)/flow/javelin/setup.tcl
 
+set block [ord::get_db_block]
+
+# Join each falling-edge inverter of the glitch-free mux to the clock net of
+# its own gate, so that the enable flops see the edge that the gate sees
+foreach entry $::mux_clock_inverters {
+  lassign $entry inverter gate_name
+  set gate_net [[[$block findInst $gate_name] findITerm A] getNet]
+  [$inverter findITerm A] connect $gate_net
+  puts "clock: [$inverter getName] on [$gate_net getName]"
+}
+
+# Whether a clock buffer lies below a clock gate. The SRAMs must hang on a
+# free-running branch: run r1 put 17 of them below crossbar lane gates, which
+# stop their clock whenever the lane is idle.
+proc behind_clock_gate {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] || [$driver findITerm A] == "NULL"} {
+      return 0
+    }
+    set inst $driver
+  }
+  error "clock: no root above [$inst getName]"
+}
+
 # Hang each SRAM clock pin on the input of the nearest leaf buffer of its
 # clock's register tree, so that the SRAM is clocked one buffer ahead of the
 # flops around it. That stage covers most of the SRAM's 50 ps hold. Every
 # SRAM is on the core clock, which is the only clock of the top's registers.
-set block [ord::get_db_block]
 set leaves {}
+set gated 0
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf} [$inst getName]]} {
+    continue
+  }
+  if {[behind_clock_gate $inst]} {
+    incr gated
     continue
   }
   set output [$inst findITerm Y]
@@ -22,7 +63,7 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
-puts "clock: [llength $leaves] leaf buffers"
+puts "clock: [llength $leaves] free-running leaf buffers, $gated below clock gates left out"
 
 foreach entry $::sram_clock_pins {
   lassign $entry inst pin

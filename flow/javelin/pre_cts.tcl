@@ -1,5 +1,6 @@
 # Top clock tree set-up
 source $::env(PROJECT_ROOT)/flow/lib/pre_cts.tcl
+source $::env(PROJECT_ROOT)/flow/lib/common.tcl
 
 # Take the SRAM clock pins off the core clock before the tree is built. The
 # tree builder would put them on the macro tree with the quadrants and clock
@@ -17,3 +18,73 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Take the glitch-free mux's falling-edge inverters off its sources. Left on,
+# the tree builder gives the enable and synchronizer flops a tree of their own
+# and pads it to the depth of the core clock tree, so that run r1 clocked them
+# about 1.09 ns after their gate: at the fast corner the enable then moved
+# while the clock was high, and the first pulse after a switch was 499.7 ps.
+# Each inverter is joined to its gate's clock net after the tree is built.
+set ::mux_clock_inverters {}
+foreach side {0 1} {
+  set inverter [[ord::get_db_block] findInst u_clock_mux/u_clk${side}_inv]
+  if {$inverter == "NULL"} {
+    error "clock: no falling-edge inverter u_clock_mux/u_clk${side}_inv"
+  }
+  [$inverter findITerm A] disconnect
+  lappend ::mux_clock_inverters [list $inverter u_clock_mux/u_gate$side]
+}
+puts "clock: [llength $::mux_clock_inverters] mux inverters taken off their sources"
+
+# Put the static test mux's output gate beside its legs. The placer pulls it
+# to the middle of the thousands of clock pins that it drives before the tree
+# exists, and run r3 then had 290 ps of repeated wire inside the mux, ahead of
+# the tree's root.
+set block [ord::get_db_block]
+set mux_out [$block findInst u_test_mux/u_out]
+set leg [$block findInst u_test_mux/u_leg0]
+set repeaters {}
+set leg_net [[$leg findITerm Y] getNet]
+set net $leg_net
+while {1} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next $inst
+    }
+  }
+  if {$next == ""} {
+    break
+  }
+  lappend repeaters $next
+  set net [[$next findITerm Y] getNet]
+}
+
+# Hang the output gate on the legs' net and delete the repeaters with their nets
+set out_pin [$mux_out findITerm A]
+if {[$out_pin getNet] != $net} {
+  error "clock: u_test_mux/u_out/A is not at the end of the repeaters"
+}
+$out_pin connect $leg_net
+foreach repeater $repeaters {
+  set output_net [[$repeater findITerm Y] getNet]
+  odb::dbInst_destroy $repeater
+  if {[llength [$output_net getITerms]] == 0} {
+    odb::dbNet_destroy $output_net
+  }
+}
+lassign [$leg getLocation] leg_x leg_y
+$mux_out setLocation $leg_x $leg_y
+detailed_placement
+
+# Hold the mux's gates where they are. In run r4 the output gate was moved
+# back to the middle of the band after the tree, with three repeaters behind
+# it again.
+foreach name {u_test_mux/u_out u_test_mux/u_leg0 u_test_mux/u_leg1 u_clock_mux/u_gate0 u_clock_mux/u_gate1 u_clock_mux/u_out} {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells {u_test_mux/u_out u_test_mux/u_leg0 u_test_mux/u_leg1 u_clock_mux/u_gate0 u_clock_mux/u_gate1 u_clock_mux/u_out}]
+puts "clock: [llength $repeaters] repeaters removed inside the test mux"
+puts [format "clock: u_test_mux/u_out beside its legs at (%.2f, %.2f)" [um $leg_x] [um $leg_y]]
+

@@ -42,18 +42,18 @@ ci:
 	$(MAKE) -j 2 ci-function ci-early
 
 # Whole sign-off from a clean checkout: both levels to GDS, the top on the
-# routed quadrant's views, then the command on each level and the project's
+# views of the quadrant after its closing ECO, then the command on each level and the project's
 # own scripts. It takes hours and runs outside CI.
 SIGNOFF_OUT = build/signoff
-QUADRANT_FINAL = build/flow/quadrant/results/asap7/quadrant/$(FLOW_VARIANT)
+QUADRANT_FINAL = build/flow/quadrant/results/asap7/quadrant/$(FLOW_VARIANT)_eco
 JAVELIN_FINAL = build/flow/javelin/results/asap7/javelin/$(FLOW_VARIANT)
 signoff: cells
 	$(MAKE) quadrant-views
-	$(MAKE) javelin-final QUADRANT_VIEWS=quadrant-views
+	$(MAKE) javelin-final QUADRANT_VIEWS=quadrant-views QUADRANT_VARIANT=$(FLOW_VARIANT)_eco
 	$(MAKE) handoff
 	@failed=""; \
-	signoff run signoff/quadrant.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/quadrant -j $(SIGNOFF_JOBS) || failed="$$failed quadrant"; \
-	signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/javelin -j $(SIGNOFF_JOBS) || failed="$$failed javelin"; \
+	signoff run signoff/quadrant.toml -D variant=$(FLOW_VARIANT)_eco --out $(SIGNOFF_OUT)/quadrant -j $(SIGNOFF_JOBS) || failed="$$failed quadrant"; \
+	signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT)_eco --out $(SIGNOFF_OUT)/javelin -j $(SIGNOFF_JOBS) || failed="$$failed javelin"; \
 	$(MAKE) targets || failed="$$failed targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 

@@ -31,7 +31,7 @@ flow_timed = start=$$(date +%s); $(1) && \
   echo "$(2): finished in $$(( $$(date +%s) - start )) s"
 
 .PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-abstract quadrant-check
-.PHONY: quadrant-cts quadrant-cts-views quadrant-grt quadrant-route quadrant-final quadrant-views
+.PHONY: quadrant-cts quadrant-cts-views quadrant-grt quadrant-route quadrant-final quadrant-eco quadrant-views
 .PHONY: javelin-synth javelin-floorplan javelin-place javelin-check
 .PHONY: javelin-cts javelin-grt javelin-route javelin-final
 .PHONY: flow-figures
@@ -75,11 +75,26 @@ quadrant-final: quadrant-route
 	@klayout -zz -r flow/picture.py -rd level=quadrant -rd results=$(call flow_results,quadrant) \
 	  -rd odb_stage=6_final -rd png=$(FLOW_BUILD)/quadrant_final.png
 
-# Views of the routed quadrant for the top, one session a corner
-quadrant-views: quadrant-final
+# Closing ECO on the routed quadrant, in a variant of its own, then its final
+# database, GDS and parasitics. The ECO repairs mode f1 against the routed
+# parasitics and routes the touched nets again.
+QUADRANT_ECO_SDC ?= $(CURDIR)/constraints/quadrant_f1.sdc
+QUADRANT_ECO_VARIANT = $(FLOW_VARIANT)_eco
+quadrant-eco: quadrant-final
+	@mkdir -p $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)
+	@cp $(call flow_results,quadrant)/1_2_yosys.v $(call flow_results,quadrant)/1_synth.sdc \
+	  $(call flow_results,quadrant)/scan_chains.txt $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)/
+	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_9_eco ECO_SOURCE=$(call flow_results,quadrant) \
+	  ECO_SDC=$(QUADRANT_ECO_SDC) ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10),$@)
+	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) do-finish do-gds),$@ final)
+
+# Views of the routed quadrant after its ECO for the top, one session a corner
+QUADRANT_ECO_RESULTS = $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)
+quadrant-views: quadrant-eco
 	@for corner in slow fast typical; do \
-	  $(call flow_orfs,quadrant,$(QUADRANT_SDC),run CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(QUADRANT_ABSTRACT_SDC) \
-	    ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=$(call flow_results,quadrant)/6_final.spef \
+	  $(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) CORNERS=$$corner ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_SDC=$(QUADRANT_ABSTRACT_SDC) ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=$(QUADRANT_ECO_RESULTS)/6_final.spef \
 	    RUN_SCRIPT=$(CURDIR)/flow/quadrant/abstract.tcl RUN_LOG_NAME_STEM=6_9_views_$$corner) || exit 1; \
 	done
 

@@ -1,0 +1,99 @@
+# Closing ECO on a routed database
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_ROOT)/flow/lib/common.tcl
+read_db $::env(ECO_SOURCE)/5_route.odb
+set block [ord::get_db_block]
+
+# Time the mode that misses against the routed parasitics, one SPEF a corner
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+puts "eco: before the repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Record every instance's master and every net's pins, to find what the
+# repair touches
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
+
+# Repair slew, then setup and hold, among the routes
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+# Legalize only new and resized cells: every other cell is locked in place
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed or moved, so that the
+# router connects them again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] != [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {[dict exists $masters $inst_name] && [dict get $masters $inst_name] != [[[$iterm getInst] getMaster] getName]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+set added [llength [lmap inst [$block getInsts] {expr {[dict exists $masters [$inst getName]] ? [continue] : 1}}]]
+puts "eco: $added instances added, $touched nets to route again"
+global_route -end_incremental
+
+# Route the touched nets and fill again
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report the repaired mode with placement estimates for the new wires
+estimate_parasitics -placement
+puts "eco: after the repair, new nets estimated"
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc

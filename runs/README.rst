@@ -85,16 +85,53 @@ tree and global-route parasitics. They are not sign-off figures.
    * - r2
      - quadrant
      - 12829b5
-     - global routing
-     - 76,279 placed
-     - 58.2% placed
-     - placed CCLK -46.6, LCLK -30.9; global route +5.2
-     - global route 0.0
-     - met at global route with a 10 ps margin (2,545 hold buffers)
+     - GDS and whole sign-off (SIGNOFF FAIL, 20 checks passed); closing ECO stopped on DRT-1231
+     - 76,279 placed, 80,859 final
+     - 58.2% placed, 61.4% final
+     - placed CCLK -46.6, LCLK -30.9; global route +5.2; sign-off f1 SS -32.5
+     - sign-off f1 SS -0.57 (49 endpoints)
+     - sign-off shift FF -3.3 ps (53 endpoints); 2,545 hold buffers
      - 0
-     - not reached
+     - 0 after detailed routing (40,259 after its first iteration); sign-off drc and routing pass
      - 21,517 (328.0 x 65.6 um)
+   * - r3
+     - javelin
+     - f3ec828 and the floorplan of 4fed5a9
+     - global routing, stopped with overflow
+     - 63,497 placed
+     - 62.3% placed
+     - placed CCLK_A -140.3, LCLK -33.4; after the tree -146.6
+     - placed CCLK_A -46.9; after the tree -22.0
+     - -109.1 after repair (1,123 hold buffers)
+     - 14,632 congested edges at the fifth extra iteration, none in the keep-out
+     - not reached
+     - 169,804 (336.3 x 504.9 um)
+   * - r4
+     - javelin
+     - as r3, split clock gates
+     - clock tree, dropped
+     - as r3
+     - as r3
+     - after the tree -254.2
+     - after the tree -204.6
+     - -98.0 after repair (2,396 hold buffers)
+     - not reached
+     - not reached
+     - as r3
+   * - r5
+     - javelin
+     - as r3, mux held together (628b824)
+     - global routing, stopped with overflow
+     - as r3
+     - as r3
+     - after the tree -143.4
+     - after the tree -3.2
+     - -136.9 after repair
+     - 14,976 congested edges at the fifth extra iteration (M7 reserve 10%)
+     - not reached
+     - as r3
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
-"Quadrant placement with the reworked write streams" (run q2) and "First clock
-trees and routing" (runs r1 and r2).
+"Quadrant placement with the reworked write streams" (run q2), "First clock
+trees and routing" (runs r1 and r2) and "Quadrant routing and first sign-off,
+top floorplan and tree" (runs r2 to r5).

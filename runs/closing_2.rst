@@ -52,9 +52,11 @@ minutes: SIGNOFF FAIL, 20 passed.
        (unread, implied by the lane) were not listed, nor the binary MSB of
        each Gray write pointer. Listed since: both pass on run r2
    * - gatesim
-     - every bench run on both netlists stops at 6 ns on the assertion of
-       ``crossbar_lane`` that no push meets a full lane, from every start
-       state; not yet analysed
+     - every bench run on both netlists stops within 20 ns on an assertion
+       of the top's RTL (``crossbar_lane``, ``lane_relay``,
+       ``stream_arbiter``, ``write_buffer``), from every start state. The
+       assertions test ``rst_n``, which starts random too, so they judge
+       state that no reset has cleared yet
    * - rtl
      - 516 registers differ from the RTL, 3,502 have no partner and 75 are
        undecided (FIFO storage and heads, vault queue deadlines); not yet

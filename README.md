@@ -33,7 +33,7 @@ commit and run that gave them.
 | bench, twelve runs | pass | pass | `signoff run`, quadrant, run r2 |
 | line and branch coverage | 90% | pass | `signoff run`, quadrant, run r2 |
 | mutants caught | 85% of 30, 70% of 20 in control | pass (90% and 95% with the relays) | `signoff run --only mutants`, commit f3ec828 |
-| bench on the netlists (gatesim) | pass | **fail**: an assertion fires at 6 ns in every run | quadrant sign-off, run r2 |
+| bench on the netlists (gatesim) | pass | **fail**: the top's RTL assertions fire before reset from random start states | quadrant sign-off, run r2 |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.30 cycles | `tests/clock_switch/run.sh`, commit 5b0ad67 |
 | clock switch on the top netlist, steady pulse | 555.6 ps | **514.2 ps** SS, 521.5 ps FF (tree, placement RC); switches 5.84 cycles | `tests/clock_switch/netlist.sh`, run r5 |
@@ -54,7 +54,7 @@ commit and run that gave them.
 | sign-off, every level and mode | SIGNOFF PASS | quadrant SIGNOFF FAIL; top not run | run r2 |
 
 What is open, in order: the quadrant's closing ECO, which stopped on a pin
-without an access point, and a recorded sign-off run after it; the gatesim and
+without an access point, and a recorded sign-off run after it; the bench's assertions before reset in gatesim; the
 RTL-match failures and scan chain 1 of the quadrant's final netlist, whose
 causes are not yet found; the top's routability (spreading the quadrant's
 band-facing pins, the SRAM columns), its clock tree, its size and its stream

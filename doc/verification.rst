@@ -69,13 +69,16 @@ Runs
        urgent read of one address. Four reads follow writes at vaults that
        are still receiving another stream. Then each link in turn sends a
        write and 40 reads of its address behind three writes of the other
-       links. Then 256 effective-deadline cases (see below). Last, all links
-       send reads and writes over eight addresses at two vaults.
+       links, first on one lane that stays on its side of the band and then
+       on each of its four lanes that cross it. Then 256 effective-deadline
+       cases (see below). Last, all links send reads and writes over eight
+       addresses at two vaults.
      - The urgent read is not late (effective deadline). The write that
        blocks an urgent read issues within 48 cycles of the read. Every read
        after a write finds that write's data (design review R2). A link held
-       by a same-address write holds at least 21 reads, and every pick of the
-       effective-deadline cases is judged against the pick rule.
+       by a same-address write holds at least 21 reads, or 23 on a lane that
+       crosses the band, and every pick of the effective-deadline cases is
+       judged against the pick rule.
    * - ``test=picks``, ``test=picks +seed=2``
      - F1, throttle off, urgent floor 100, class budgets 8, 56, 3,000 and
        4,000 cycles. All four links load one vault at a time, in turn at
@@ -140,7 +143,12 @@ Runs
        starting at a different cycle (design review R13). Then all four
        links write to the twelve vaults of quadrants 0 to 2 for 1,600 core
        cycles, faster than those vaults drain, so each link holds about 40
-       writes at once.
+       writes at once. The flood then goes on for 1,000 cycles with two
+       writes in a row to each of those vaults that lies across the band
+       from the link, so that the relays fill with writes while most slots
+       are held. Last, for 400 cycles, links 0 and 1 write local vaults 0 and
+       1 of quadrant 3 and links 2 and 3 those of quadrant 1, which fills the
+       relays that the flood does not reach.
      - Each burst is accepted at 800 permille or more. The run prints the
        most writes that each link held.
    * - ``test=f2``
@@ -173,17 +181,18 @@ reads and writes that the model checked. The runs also print these lines:
        per link; ``latency:``; ``hot vault 5:``; ``throttle status``, with
        the late commands per link
      - 1,000 on every link for reads and both patterns, 900 for writes,
-       9 cycles, 1,000
+       10 cycles, 1,000
    * - ``test=order``
      - ``stall:``, the most requests each link held;
        ``effective deadlines:``, after each quarter of the cases, the picks decided and
        how many of them involved an inherited deadline or a tie
-     - 21 on every link; 1,017 picks decided in the 256 cases, 255 of them
-       with an inherited deadline and 255 with a tie
+     - 21 on every link, 23 on each of the 16 lanes across the band; 1,017
+       picks decided in the 256 cases, 255 of them with an inherited deadline
+       and 255 with a tie
    * - ``test=picks``
      - ``row table:``, picks decided in the row table; ``picks:``, picks
        judged, and picks that the rule decided among two or more candidates
-     - 259 (256 with ``+seed=2``); 3,904 judged, 1,397 decided (1,295)
+     - 256 (258 with ``+seed=2``); 3,904 judged, 1,390 decided (1,377)
    * - ``test=core_reset``
      - ``M1:``, one line for each round
      -
@@ -191,9 +200,9 @@ reads and writes that the model checked. The runs also print these lines:
      - ``throttle:``, commands of link 2 in 400 throttled cycles
      - 98
    * - ``test=bursts``
-     - ``burst``, accepted permille per link; ``slots:``, the most writes
-       that each link held
-     - 42, 42, 40 and 46 writes
+     - ``burst``, accepted permille per link; ``slots:`` and ``relays:``
+       (two lines), the most writes that each link held
+     - 47, 45, 49 and 46 writes; 46, 48, 50 and 47; 34, 35, 38 and 34
 
 The workload figures are taken as follows. Acceptance is the number of flits
 transferred per link cycle over 1,000 link cycles after 300 cycles of warm-up,
@@ -219,6 +228,17 @@ registers and the two descriptor FIFOs. Ready falls as soon as either FIFO is
 full, and the next header goes to the other FIFO, so one place stays free. The
 link must therefore hold at least 2 + 2 + 2 + 8 + 7 = 21 reads before its
 stream ends, counted as requests that it accepted and that have not issued.
+
+Link *n* is first stalled at vault 4\ *n* + 1, on a lane that stays on its
+side of the band. The test is then repeated on each of the 16 lanes that cross
+the band, with link *s* writing vault 4\ *q* + *l* + 2(*s* mod 2) for each
+quadrant *q* across the band and each lane *l*. The lane's queue holds two
+blocked reads and has no credit, the lane fills, and its relay fills behind it
+with ``desc_out_ready`` low. The link must then hold 2 more reads, 23 in all.
+Because the count can reach 23 only with both relay places taken, the run
+shows that every relay has been full and has held its ready low. When the
+stream ends, the 40 reads must issue in arrival order with no read lost or
+repeated, which the model checks.
 
 Effective deadlines across links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,24 +329,31 @@ queue, so it bounds that cycle from both sides with these figures:
    * - bound
      - core cycles
    * - header transfer to the first cycle a read can be picked
-     - at least 6
+     - at least 6 (7)
    * - last flit of a write to the first cycle it can be picked
-     - at least 4
+     - at least 4 (5)
    * - last flit to the dispatch, on a path that nothing holds up
-     - at most 13
+     - at most 13 (12)
    * - dispatch to the next in the same link, read or write
      - at most 2 or 6
    * - dispatch to the first pick, with a credit
-     - at most 2
+     - at most 2 (3)
    * - an issue to the pick of the request that takes its place
      - exactly 3
 
-The upper bound of 13 is the 16-cycle latency limit less the lane, queue and
-pick stages. A request enters its queue after the one ahead of it in its lane,
-and only when the issue that leaves fewer than ``QUEUE_DEPTH`` older requests of
-its link in the queue has happened. For the urgent flag the stamp window is
-widened to 10 cycles behind and 6 ahead, so the flag may move by a cycle
-without a failure.
+The figures in parentheses hold on the 16 lanes whose source link and
+destination quadrant lie on opposite sides of the band, where the relay adds
+one core cycle between the dispatch and the lane. The dispatch bound is the
+16-cycle latency limit less the relay, lane, queue and pick stages, so it is
+one cycle shorter on those lanes. A request enters its queue after the one
+ahead of it in its lane, and only when the issue that leaves fewer than
+``QUEUE_DEPTH`` older requests of its link in the queue has happened. It
+leaves the dispatch at the latest one cycle after the request two ahead of it
+in its lane reaches its queue, or in that same cycle on a lane with a relay,
+because that request frees its relay place a cycle before it leaves the lane.
+The refill loop passes through no relay and is 3 cycles on every lane. For the
+urgent flag the stamp window is widened to 10 cycles behind and 6 ahead, so the
+flag may move by a cycle without a failure.
 
 A request's effective deadline is the earliest of its own deadline and those
 of the younger requests of its link to its address that were written into
@@ -433,6 +460,12 @@ What the bench does not check
   each other, or whose deadlines lie within the stamp windows of each other on
   different clocks, pass either way. A pick in the cycle after a
   ``bank_closed`` pulse may see that bank open or closed.
+- The pick bounds leave a few cycles of slack on every path, so the relay
+  delay itself is not seen by the pick check. With the relays taken out, or
+  with a second relay in series on every lane across the band, the pick
+  check still passes in ``test=picks`` and in the effective-deadline cases.
+  The relay delay is seen only in ``read_latency_cycles``, and its depth in
+  the reads held behind a write.
 - Ready is judged by the acceptance rates, by the reads held behind a write
   and by the reset bounds, not cycle by cycle, so a room count that drops
   ``link_ready`` one cycle early now and then is not seen.
@@ -443,8 +476,11 @@ What the bench does not check
 - The order of flit reads at the top is seen only through gap-free streams
   and the data, so which vault a quadrant port serves first among flits of
   equal rank is not checked.
-- With no way to stall the vaults, at most about 46 writes of one link are
-  held at once, so buffer slots above about 45 are never used. A slot that a
+- With no way to stall the vaults, at most about 50 writes of one link are
+  held at once, so the highest buffer slots are never used. A write with a
+  slot number of 32 or more reaches the second place of a relay only a few
+  times in ``test=bursts``, and in only 5 of the 16 relays, so a stuck upper
+  slot bit there is seen in those relays alone. A slot that a
   link reset fails to return cannot be seen at the pins, so
   ``test=link_reset`` shows only that later writes keep completing with
   correct data.

@@ -265,8 +265,12 @@ module javelin_tb;
   localparam int SMALL_SET = 8;
   localparam int HOT_MIX = 9;
   localparam int SLOT_FILL = 10;
+  localparam int LANE_FILL = 11;
+  localparam int FAR_FILL = 12;
   localparam int FILL_VAULTS = 12;
   localparam int FILL_CYCLES = 1600;
+  localparam int LANE_FILL_CYCLES = 1000;
+  localparam int FAR_FILL_CYCLES = 400;
 
   int mode [4] = '{IDLE, IDLE, IDLE, IDLE};
   int class_low = 2;
@@ -361,6 +365,19 @@ module javelin_tb;
       end
       SLOT_FILL: begin
         void'(push_request(link, 1, 3, (count + 5 * link) % FILL_VAULTS, int'($urandom % 16), int'($urandom % 4), int'($urandom % 128)));
+      end
+      FAR_FILL: begin
+        void'(push_request(link, 1, 3, 4 * (link < 2 ? 3 : 1) + (count + link) % 2, int'($urandom % 16), int'($urandom % 4),
+                           int'($urandom % 128)));
+      end
+      LANE_FILL: begin
+        int order [$];
+        for (int v = 0; v < FILL_VAULTS; v++) begin
+          order.push_back(v);
+          if ((v < 8) != (link < 2)) order.push_back(v);
+        end
+        vault = order[(count + 5 * link) % order.size()];
+        void'(push_request(link, 1, 3, vault, int'($urandom % 16), int'($urandom % 4), int'($urandom % 128)));
       end
       HOT_MIX: begin
         if (count % 5 == 4) begin
@@ -814,10 +831,14 @@ module javelin_tb;
   endtask
 
   // A stalled link holds its queue (2), its lane (2), both head registers and the descriptor FIFOs
-  // (8 each) less one place, because ready falls as soon as either FIFO is full.
+  // (8 each) less one place, because ready falls as soon as either FIFO is full. A lane that
+  // crosses the band holds two more in its relay, which is then full.
   localparam int STALL_HELD = 2 + 2 + 2 + 2 * 8 - 1;
+  localparam int RELAY_HELD = 2;
 
   task automatic stall_link(input int link, input int vault);
+    bit crossing = (link < 2) != (vault < 8);
+    int expected = STALL_HELD + (crossing ? RELAY_HELD : 0);
     int write_tag;
     int most = 0;
 
@@ -834,8 +855,10 @@ module javelin_tb;
       @(posedge link_clock[link]);
       if (model.waiting_requests(link) > most) most = model.waiting_requests(link);
     end
-    $display("stall: link %0d held %0d requests behind its write at vault %0d", link, most, vault);
-    if (most < STALL_HELD) fail($sformatf("link %0d held only %0d reads behind a stalled queue, not %0d", link, most, STALL_HELD));
+    $display("stall: link %0d held %0d requests behind its write at vault %0d%s", link, most, vault,
+             crossing ? ", across the band" : "");
+    if (most < expected) fail($sformatf("link %0d held only %0d reads behind a stalled queue at vault %0d, not %0d", link, most,
+                                        vault, expected));
     drain($sformatf("stall of link %0d", link), 2000);
   endtask
 
@@ -901,6 +924,14 @@ module javelin_tb;
 
     // reads held behind a same-link write
     for (int link = 0; link < 4; link++) stall_link(link, 4 * link + 1);
+
+    // Stall each lane that crosses the band, so that its relay fills while the lane has no credit.
+    for (int link = 0; link < 4; link++) begin
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        if ((link < 2) == (quadrant < 2)) continue;
+        for (int lane = 0; lane < 2; lane++) stall_link(link, 4 * quadrant + lane + 2 * (link % 2));
+      end
+    end
 
     // effective deadlines across links, judged at every vault
     run_inherit_cases();
@@ -1417,20 +1448,37 @@ module javelin_tb;
     end
   endtask
 
+  // Run every link in one write pattern and keep the most writes that each link holds.
+  task automatic hold_writes(input int pattern, input int cycles, output int most [4]);
+    most = '{0, 0, 0, 0};
+    for (int n = 0; n < 4; n++) mode[n] = pattern;
+    repeat (cycles / 8) begin
+      wait_core(8);
+      for (int n = 0; n < 4; n++) if (model.writes_held(n) > most[n]) most[n] = model.writes_held(n);
+    end
+  endtask
+
   task automatic test_bursts();
-    int most [4] = '{0, 0, 0, 0};
+    int most [4];
     start_run(0);
     run_bursts(8);
     drain("bursts", 3000);
 
     // Write to the twelve vaults of quadrants 0 to 2 faster than they drain, so each link holds many slots.
     reg_write_value(16'h0024, 0);
-    for (int n = 0; n < 4; n++) mode[n] = SLOT_FILL;
-    repeat (FILL_CYCLES / 8) begin
-      wait_core(8);
-      for (int n = 0; n < 4; n++) if (model.writes_held(n) > most[n]) most[n] = model.writes_held(n);
-    end
+    hold_writes(SLOT_FILL, FILL_CYCLES, most);
     $display("slots: at most %0d %0d %0d %0d writes held per link", most[0], most[1], most[2], most[3]);
+
+    // Keep the flood going, but send each link two writes in a row to every flooded vault across
+    // the band. Its lanes across the band then back up first, so their relays fill while the link
+    // holds most slots, and writes with high slot numbers pass through both relay places.
+    hold_writes(LANE_FILL, LANE_FILL_CYCLES, most);
+    $display("relays: quadrants 0 to 2, at most %0d %0d %0d %0d writes held per link", most[0], most[1], most[2], most[3]);
+
+    // Fill the relays that the flood does not reach: links 0 and 1 write local vaults 0 and 1 of
+    // quadrant 3, links 2 and 3 those of quadrant 1, each vault faster than it drains.
+    hold_writes(FAR_FILL, FAR_FILL_CYCLES, most);
+    $display("relays: quadrants 3 and 1, at most %0d %0d %0d %0d writes held per link", most[0], most[1], most[2], most[3]);
     drain("slots", 4000);
   endtask
 

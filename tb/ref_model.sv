@@ -25,9 +25,10 @@ module ref_model (
   localparam int RESET_BUDGET [4] = '{64, 128, 256, 512};
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
-  // Bounds on the path from the link pins into a vault queue, in core cycles. The upper bound on
-  // an unhindered path comes from the 16-cycle read latency less the lane, queue and pick stages.
-  // A pick is judged only where every timing inside the bounds gives the same answer.
+  // Bounds on the path from the link pins into a vault queue, in core cycles, for a lane that stays
+  // on its side of the band. The upper bound on an unhindered path comes from the 16-cycle read
+  // latency less the lane, queue and pick stages. A pick is judged only where every timing inside
+  // the bounds gives the same answer.
   localparam int HEADER_TO_QUEUE_MIN = 6;
   localparam int DATA_TO_QUEUE_MIN = 4;
   localparam int FLIT_TO_DISPATCH_MAX = 13;
@@ -630,6 +631,13 @@ module ref_model (
     return r.issue_cycle - 1;
   endfunction
 
+  // Give 1 when the request's lane crosses the band, because its relay adds one cycle after the
+  // dispatch. Every bound of such a request moves by that cycle, and the dispatch bound shrinks by
+  // it, so that the unhindered path still meets the 16-cycle latency.
+  function automatic int relay_stage(request r);
+    return int'((r.link < 2) != (r.vault < 8));
+  endfunction
+
   // A request takes the queue place that the issue of an older one frees. Before it is written only
   // older requests of its queue can issue, so the place comes with the issue that leaves
   // QUEUE_DEPTH - 1 of the older ones in the queue.
@@ -645,8 +653,8 @@ module ref_model (
   function automatic longint earliest_pick(request r);
     longint bound;
     if (r.earliest_memo >= 0) return r.earliest_memo;
-    bound = r.accept_cycle + HEADER_TO_QUEUE_MIN;
-    if (r.write) bound = larger(bound, r.complete_cycle + DATA_TO_QUEUE_MIN);
+    bound = r.accept_cycle + HEADER_TO_QUEUE_MIN + relay_stage(r);
+    if (r.write) bound = larger(bound, r.complete_cycle + DATA_TO_QUEUE_MIN + relay_stage(r));
     if (r.lane_previous != null && in_design(r.lane_previous)) bound = larger(bound, earliest_pick(r.lane_previous) + 1);
     bound = larger(bound, room_pick(r));
     if (bound >= NEVER) return NEVER;
@@ -657,12 +665,15 @@ module ref_model (
   // cycle by which the dispatch has certainly put the request into its crossbar lane
   function automatic longint dispatched_by(request r);
     longint bound;
-    if (r.state == ISSUED) return smaller(r.dispatch_memo >= 0 ? r.dispatch_memo : NEVER, pick_of(r) - 1);
+    if (r.state == ISSUED) return smaller(r.dispatch_memo >= 0 ? r.dispatch_memo : NEVER, pick_of(r) - 1 - relay_stage(r));
     if (r.dispatch_memo >= 0) return r.dispatch_memo;
     if (r.state != PENDING) return NEVER;
-    bound = r.complete_cycle + FLIT_TO_DISPATCH_MAX;
+    bound = r.complete_cycle + FLIT_TO_DISPATCH_MAX - relay_stage(r);
     if (r.previous != null) bound = larger(bound, dispatched_by(r.previous) + (r.write ? WRITE_DISPATCH_GAP : READ_DISPATCH_GAP));
-    if (r.lane_second != null) bound = larger(bound, present_by(r.lane_second) + 1);
+
+    // On a lane that crosses the band, the request two ahead makes room when it leaves the relay,
+    // one cycle before it would leave the lane.
+    if (r.lane_second != null) bound = larger(bound, present_by(r.lane_second) + 1 - relay_stage(r));
     if (bound >= NEVER) return NEVER;
     r.dispatch_memo = bound;
     return bound;
@@ -674,7 +685,7 @@ module ref_model (
     if (r.state == ISSUED) return smaller(r.present_memo >= 0 ? r.present_memo : NEVER, pick_of(r));
     if (r.present_memo >= 0) return r.present_memo;
     if (r.state != PENDING) return NEVER;
-    bound = dispatched_by(r) + LANE_TO_PICK_MAX;
+    bound = dispatched_by(r) + LANE_TO_PICK_MAX + relay_stage(r);
     if (r.lane_previous != null) bound = larger(bound, present_by(r.lane_previous) + 1);
     bound = larger(bound, room_pick(r));
     if (bound >= NEVER) return NEVER;

@@ -30,9 +30,9 @@ commit and run that gave them.
 | write acceptance, sustained | 800 permille | 900 | same |
 | vault issue, hot vault | 1000 permille | 1000 | same |
 | uncontended read latency, F1 | 16 core cycles | 10 (one more across the band, for the relays) | same |
-| bench, twelve runs | pass | pass | `signoff run`, quadrant, run r2 |
+| bench, twelve runs | pass | pass, 21 of 21 items | `signoff run --only bench`, commit b19b766 |
 | line and branch coverage | 90% | pass | `signoff run`, quadrant, run r2 |
-| mutants caught | 85% of 30, 70% of 20 in control | pass (90% and 95% with the relays) | `signoff run --only mutants`, commit f3ec828 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% and 95% (28 of 30, 19 of 20) | `signoff run --only mutants`, commit b19b766 |
 | bench on the netlists (gatesim) | pass | **fail**: the top's RTL assertions fire before reset from random start states | quadrant sign-off, run r2 |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.30 cycles | `tests/clock_switch/run.sh`, commit 5b0ad67 |

@@ -79,12 +79,80 @@ foreach net [$block getNets] {
     incr touched
   }
 }
+
+# Drop the wires of the cells beside every new or resized cell as well, whose
+# pin access the new neighbour can take away
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName]} {
+    lappend changed_boxes [$inst getBBox]
+  }
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [dbu 1.0]
+set neighbours {}
+foreach box $changed_boxes {
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x1 x2 inst
+    if {$x2 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach} {
+      lappend neighbours $inst
+    }
+  }
+}
+foreach inst [lsort -unique $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+
 set added [llength [lmap inst [$block getInsts] {expr {[dict exists $masters [$inst getName]] ? [continue] : 1}}]]
 puts "eco: $added instances added, $touched nets to route again"
 global_route -end_incremental
 
-# Route the touched nets and fill again
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# Route the touched nets and fill again. The router can stop on a pin without
+# an access point (DRT-1231) on a net that the repair did not touch: drop the
+# wires of every net of that pin's cell too and route again.
+set log_file [glob -nocomplain $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM)*.log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt > 3 || ![string match *DRT-1231* $message] || $log_file == {}} {
+    error $message
+  }
+  set stream [open [lindex $log_file 0]]
+  set text [read $stream]
+  close $stream
+  set cells {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  }
+  foreach name [lsort -unique $cells] {
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      error "eco: no cell $name behind DRT-1231"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: routing the nets of $name again after DRT-1231"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -37,9 +37,13 @@ the reason given under `Pick order`_.
 
 Every run starts from the state that the simulator gives, with every input
 driven from time 0 and every reset asserted. Nothing is judged until the
-resets have had 12 cycles of the slower clock to act. A watchdog stops a run
-that has not finished after 12 us of simulated time (25 us for ``test=order``,
-``test=picks`` and ``test=shift``).
+resets have had 12 cycles of the slower clock to act. The design's own
+assertions are turned off at time 0 and on again when the first reset is
+released, and they stay on through every later reset. Their guard is the local
+synchronized reset, which starts at a random value in gate simulation, so
+without this they would judge state that no reset has cleared. A watchdog
+stops a run that has not finished after 12 us of simulated time (25 us for
+``test=order``, ``test=picks`` and ``test=shift``).
 
 Runs
 ~~~~
@@ -929,13 +933,16 @@ always longer than the chain.
 
 ``scan_in`` changes just after the falling edge of ``sclk``, and ``scan_out`` is
 sampled 3 ns after the rising edge. With this timing a chain of *L* flops shows
-input bit *n* in sample *n* + *L* − 1, whether or not it starts with
-falling-edge flops, as the flow stitches them. Every ASAP7 scan flop drives the
-next SI from QN, so a chain of odd length inverts the pattern. The first sample
-at which the first 64 pattern bits appear, with the inversion that belongs to
-that length, gives *L*. Every later sample must then match. The script fails
-on a chain that is missing from the list or never shows the pattern, on a wrong
-or unknown bit, and on a length that differs from the list.
+input bit *n* in sample *n* + *L* − 1 for a chain of *L* stages. Every ASAP7
+scan flop drives the next SI from QN, so a chain with an odd number of flops
+inverts the pattern. Stages and flops differ by one in a chain that starts with
+a rising-edge flop ahead of falling-edge flops, as the flow stitches chain 1,
+because the head passes each bit to the first falling-edge flop in the same
+cycle. The first sample at which the first 64 pattern bits appear, in either
+polarity, gives *L* and the polarity. Every later sample must then match. The
+script fails on a chain that is missing from the list or never shows the
+pattern, on a wrong or unknown bit, on a length that differs from the list's
+stages, and on a polarity that the list's flop count does not give.
 
 The kit cell models come from ``tests/scan_shift/netlist_cells.sh``. Yosys
 reads the combinational cells of all three threshold voltages from Liberty.
@@ -1000,7 +1007,14 @@ A chain that starts with a rising-edge flop ahead of falling-edge flops, as
 the stitch makes them from commit 9db9f92 on, shifts one stage fewer than it
 has flops, and the chain list gives its stages.
 
-The script was seen to fail on two copies of the placed quadrant netlist,
+Up to run r2 the testbench took the polarity from the length, which holds
+only where stages and flops are equal. Chain 1 of run r2's routed quadrant, with
+5,953 flops in 5,952 stages, therefore never matched (``the pattern never
+reached scan_out[1]``), although it was whole. Since the polarity is searched
+for and checked against the flop count, chain 1 of run r6's placed quadrant
+shifts at 5,952 stages with its pattern inverted, as its 5,953 flops give.
+
+The script was seen to fail on three copies of the placed quadrant netlist,
 changed by hand in the build folder:
 
 .. list-table::
@@ -1013,6 +1027,9 @@ changed by hand in the build folder:
      - ``chain 1 shifts through 5952 flops, the list says 5953``, FAIL
    * - SI of ``u_dispatch/fill_index[0]`` tied to 0
      - ``chain 0 FAIL, the pattern never reached scan_out[0]``, FAIL
+   * - run r6's placed netlist with chain 1 listed at 5,952 flops in
+       place of 5,953
+     - ``chain 1 inverts '1', which its 5952 flops do not give``, FAIL
 
 The scan shift simulation does not check the following:
 

@@ -31,8 +31,10 @@ tests/scan_shift/netlist_cells.sh "$out/cells.v"
 # Write each netlist and read its chain list
 # A quadrant netlist under the top provides chains 2q and 2q+1 of every copy q.
 # A chain headed by a rising-edge flop ahead of falling-edge flops shifts one
-# stage fewer than it has flops; the list gives its stages in column 7.
+# stage fewer than it has flops; the list gives its stages in column 7. Every
+# flop inverts, so the flop count gives the chain's polarity.
 declare -A expected
+declare -A flop_count
 sources=()
 number=0
 for netlist in "$@"; do
@@ -51,15 +53,17 @@ for netlist in "$@"; do
     *) fail "$netlist is neither .odb nor .v" ;;
   esac
   module=$(grep -m1 -oE '^module [A-Za-z0-9_]+' "$verilog" | cut -d' ' -f2) || fail "no module in $verilog"
-  while read -r chain flops rest; do
+  while read -r chain stages flops; do
     if [ "$module" = quadrant ] && [ $level = javelin ]; then
       for copy in 0 1 2 3; do
-        expected[$((2 * copy + chain))]=$flops
+        expected[$((2 * copy + chain))]=$stages
+        flop_count[$((2 * copy + chain))]=$flops
       done
     else
-      expected[$chain]=$flops
+      expected[$chain]=$stages
+      flop_count[$chain]=$flops
     fi
-  done < <(awk 'NR > 1 && $1 ~ /^[0-9]+$/ && $2 ~ /^[0-9]+$/ {print $1, ($7 ~ /^[0-9]+$/ ? $7 : $2)}' "$list")
+  done < <(awk 'NR > 1 && $1 ~ /^[0-9]+$/ && $2 ~ /^[0-9]+$/ {print $1, ($7 ~ /^[0-9]+$/ ? $7 : $2), $2}' "$list")
   echo "scan_shift: $verilog holds $module, chains listed in $list"
   sources+=("$verilog")
   number=$((number + 1))
@@ -113,7 +117,12 @@ for chain in $(seq 0 $((chains - 1))); do
     echo "scan_shift: chain $chain has no measured length"
     failed=1
   elif [ "$length" -ne "${expected[$chain]}" ]; then
-    echo "scan_shift: chain $chain shifts through $length flops, the list says ${expected[$chain]}"
+    echo "scan_shift: chain $chain shifts through $length stages, the list says ${expected[$chain]}"
+    failed=1
+  fi
+  invert=$(sed -n "s/^scan_shift: chain $chain inverts \([01]\)$/\1/p" "$out/shift.log")
+  if [ "$invert" != "$((flop_count[$chain] % 2))" ]; then
+    echo "scan_shift: chain $chain inverts '$invert', which its ${flop_count[$chain]} flops do not give"
     failed=1
   fi
 done

@@ -65,8 +65,11 @@ module scan_shift_tb #(
   endtask
 
   // Judge one chain from its recorded output
-  // Every scan flop drives the next SI from QN, so a chain of L flops inverts
-  // when L is odd. Input bit n is seen in sample n + L - 1.
+  // Every scan flop drives the next SI from QN, so a chain inverts when its
+  // flop count is odd. A rising-edge head passes each bit to the falling-edge
+  // flops in the same cycle, so stages and flops can differ by one, and the
+  // pattern is searched in both polarities. Input bit n is seen in sample
+  // n + L - 1 for a chain of L stages.
   task automatic judge(input int chain);
     logic [MATCH-1:0] window;
     logic [MATCH-1:0] reference;
@@ -86,9 +89,9 @@ module scan_shift_tb #(
     for (int k = 0; k < cycles && delay < 0; k++) begin
       window = {window[MATCH-2:0], observed[chain * cycles + k]};
       if (k >= MATCH - 1) begin
-        invert = (k - MATCH + 2) % 2;
-        if (window === (invert ? ~reference : reference)) begin
+        if (window === reference || window === ~reference) begin
           delay = k - MATCH + 1;
+          invert = window !== reference;
         end
       end
     end
@@ -98,7 +101,6 @@ module scan_shift_tb #(
       return;
     end
     length = delay + 1;
-    invert = length % 2;
 
     // Compare every later sample
     // Copy each sample out first, because Icarus reports every element of a
@@ -114,6 +116,7 @@ module scan_shift_tb #(
       end
     end
     $display("scan_shift: chain %0d length %0d", chain, length);
+    $display("scan_shift: chain %0d inverts %0d", chain, invert);
     if (wrong > 0 || unknown > 0 || cycles - delay <= length) begin
       $display("scan_shift: chain %0d FAIL, %0d wrong and %0d unknown of %0d bits", chain, wrong,
                unknown, cycles - delay);

@@ -245,6 +245,11 @@ module javelin_tb;
     end
   end
 
+  // Design assertions
+  // Hold the design's own assertions off until start_run has reset every register behind them. Their guard is a
+  // synchronized reset that starts at a random value in gate simulation, so it can pass before any reset has acted.
+  initial $assertoff;
+
   // Watchdog
 
   initial begin
@@ -582,7 +587,8 @@ module javelin_tb;
     #(hold - $realtime);
     core_rst_n = 1;
     link_rst_n = 4'hF;
-    $display("start: resets released at %0.1f ns after %0.1f ns", $realtime, hold);
+    $asserton;
+    $display("start: resets released at %0.1f ns after %0.1f ns, design assertions on", $realtime, hold);
     wait_all_ready("the first reset");
     $display("start: links ready at %0.1f ns", $realtime);
   endtask

@@ -64,6 +64,14 @@ set early_inputs [get_ports {desc_out_ready* desc_in_valid* desc_in_data* core_r
 set_input_delay {*}$core_mean -max [expr {0.25 * $core_period}] $early_inputs
 set_input_delay {*}$core_mean -min 0.0 -add_delay $early_inputs
 
+# Flow margin on the descriptor inputs: the routed quadrant of run r2 missed setup at f1/SS by
+# 32.5 ps on desc_in_data into the queue's compare, and hold in shift at FF by 3.3 ps on the same
+# ports, after the flow had met both at placement. The flow repairs them 3% of the period and
+# 10 ps harder than the sign-off constraints ask; these two lines exist only in the flow.
+set lane_inputs [get_ports {desc_in_valid* desc_in_data*}]
+set_input_delay {*}$core_mean -max [expr {0.28 * $core_period}] $lane_inputs
+set_input_delay {*}$core_mean -min -10.0 -add_delay $lane_inputs
+
 # Band ports between registers, split evenly with the top
 set band_inputs [get_ports {wflit_out_free_valid wflit_out_free_slot* wflit_in_valid wflit_in_vault* wflit_in_last wflit_in_data* throttle_active config_budget* config_floor* timestamp_gray*}]
 set band_outputs [get_ports {credit_return* wflit_out_valid wflit_out_slot* wflit_out_index* wflit_out_data* wflit_out_take wflit_out_return_valid wflit_out_return_slot* wflit_out_commit stream_start* stream_source* stream_slot* stream_credit* miss_issue* miss_late* miss_source*}]

@@ -27,11 +27,14 @@ for {set vault 0} {$vault < 4} {incr vault} {
 # clock and reset, and the descriptor channels into the vault queues, all west
 # of the top's keep-out. Only the write streams into the vault ports lie east
 # of its west edge, and they alone use the corridors around it.
+# The descriptor and dispatch groups reach the keep-out's west edge (0.50 of
+# the width), because at 0.46 the top needed 229 vertical tracks per 20 um
+# above them against 226 free on M7 (run r5's global routing overflowed there).
 set bands [list \
-  {0.01 0.05 {timestamp_gray* config_budget* sclk test_mode scan_en scan_in* scan_out*}} \
-  {0.06 0.28 {throttle_active wflit_out_* desc_out_*}} \
-  {0.29 0.30 {cclk core_rst_n}} \
-  {0.31 0.46 {desc_in_* credit_return* config_floor* miss_*}} \
+  {0.01 0.045 {timestamp_gray* config_budget* sclk test_mode scan_en scan_in* scan_out*}} \
+  {0.05 0.29 {throttle_active wflit_out_* desc_out_*}} \
+  {0.295 0.305 {cclk core_rst_n}} \
+  {0.31 0.495 {desc_in_* credit_return* config_floor* miss_*}} \
   [list 0.55 0.99 $::east_end_ports]]
 foreach band $bands {
   lassign $band from to patterns

@@ -9,4 +9,15 @@ proc dfflibmap {args} {
   yosys dfflibmap {*}$args
 }
 
+# Map every memory to one register per entry right after elaboration. Left to
+# the stock script, the FIFOs' storage was merged into rows of four entries
+# (entry[1][0] of the netlist held entry[4][0] of the RTL), which failed the
+# register match against the RTL on 4,019 registers.
+proc hierarchy {args} {
+  yosys hierarchy {*}$args
+  yosys proc
+  yosys memory_collect
+  yosys memory_map
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl

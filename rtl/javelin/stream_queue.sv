@@ -18,17 +18,21 @@ module stream_queue
 
   localparam int ENTRY_W = 2 + SLOT_W;
   localparam int COUNT_W = $clog2(WRITE_LIMIT + 1);
+  localparam int PLACE_W = $clog2(WRITE_LIMIT);
   localparam int PLACES = 4;
 
-  // Entry 0 is the head, so the arbiter reads source and slot straight from flops.
+  // The entries form a ring, so a pop moves only the read place. The late
+  // grant then reaches a few counters instead of every entry's select.
   logic [ENTRY_W-1:0] entry [WRITE_LIMIT];
+  logic [PLACE_W-1:0] read_place;
+  logic [PLACE_W-1:0] write_place;
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] count_next;
   logic [2:0] credits;
   logic pop;
 
   assign head_valid = count != '0;
-  assign {head_source, head_slot} = entry[0];
+  assign {head_source, head_slot} = entry[read_place];
   assign pop = grant & (head_index == 2'd3);
 
   // A credit counts in the cycle in which it arrives.
@@ -43,15 +47,11 @@ module stream_queue
     end
   end
 
-  // Shift on pop and write behind the last valid entry. Both write places are
-  // decoded from the count alone, so the late pop only selects between them.
+  // Write behind the last valid entry. A start into a full queue comes only
+  // with a pop, and then takes the place that the head leaves.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < WRITE_LIMIT; i++) begin
-      if (start && (pop ? count == COUNT_W'(i + 1) : count == COUNT_W'(i))) begin
-        entry[i] <= {start_source, start_slot};
-      end else if (pop && i < WRITE_LIMIT - 1) begin
-        entry[i] <= entry[i+1];
-      end
+    if (start) begin
+      entry[write_place] <= {start_source, start_slot};
     end
   end
 
@@ -59,10 +59,18 @@ module stream_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      read_place <= '0;
+      write_place <= '0;
       head_index <= '0;
       credits <= 3'(PLACES);
     end else begin
       count <= count_next;
+      if (pop) begin
+        read_place <= read_place == PLACE_W'(WRITE_LIMIT - 1) ? '0 : read_place + PLACE_W'(1);
+      end
+      if (start) begin
+        write_place <= write_place == PLACE_W'(WRITE_LIMIT - 1) ? '0 : write_place + PLACE_W'(1);
+      end
       if (grant) begin
         head_index <= head_index + 2'd1;
       end

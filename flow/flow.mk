@@ -76,9 +76,11 @@ quadrant-final: quadrant-route
 	  -rd odb_stage=6_final -rd png=$(FLOW_BUILD)/quadrant_final.png
 
 # Closing ECO on the routed quadrant, in a variant of its own, then its final
-# database, GDS and parasitics. The ECO repairs mode f1 against the routed
-# parasitics and routes the touched nets again.
-QUADRANT_ECO_SDC ?= $(CURDIR)/constraints/quadrant_f1.sdc
+# database, GDS and parasitics. The ECO repairs one mode against the routed
+# parasitics and routes the touched nets again. It repairs shift, because the
+# routed quadrant of run r6 missed hold only in shift at FF (103 endpoints on
+# the band inputs), and slew, which no mode's constraints change.
+QUADRANT_ECO_SDC ?= $(CURDIR)/constraints/quadrant_shift.sdc
 QUADRANT_ECO_VARIANT = $(FLOW_VARIANT)_eco
 quadrant-eco: quadrant-final
 	@mkdir -p $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)

@@ -696,6 +696,13 @@ budget by up to 346 ps.
        ``scan_in[8]``, ``scan_out[8]`` and the register port
      - M7
 
+The quadrant routes M1 to M6, and the top routes over it on M7 only. The
+quadrant's abstract obstructs M1 to M6, but the top's flow reads a copy without
+the M6 obstruction and obstructs M6 over each quadrant in its own database,
+0.5 um short of the west and east edges where the link and vault pins lie on
+M6. The global router blocks the layer above a macro's top obstruction, so with
+the full abstract M7 had no capacity over the quadrants (run r6).
+
 Resets
 ------
 

@@ -21,7 +21,9 @@ export SYNTH_BLACKBOXES = fakeregfile_128x64
 export SYNTH_SLANG_ARGS = --extern-modules
 
 # Quadrant abstract and SRAM views
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(QUADRANT_RESULTS)/quadrant.lef
+# The quadrant's routing copy of its LEF has no M6 obstruction: the global
+# router would block M7 above it. flow/javelin/pre_grt.tcl obstructs M6 instead.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(QUADRANT_RESULTS)/quadrant_routing.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(QUADRANT_RESULTS)/quadrant_slow.lib
 
 # Synthesis, with clock gates on register banks
@@ -81,3 +83,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
 # Reports
 export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY = fakeregfile.*
+export ADDITIONAL_GDS = $(QUADRANT_RESULTS)/6_final.gds

@@ -5,3 +5,20 @@
 # straight down to a pin row, with no cell or pin below it to reach. The
 # platform's 25% reserve there left run r3 overflowing above quadrants 1 and 2.
 set_global_routing_layer_adjustment M7 0.10
+
+# Obstruct M6 over each quadrant, which routes M1 to M6 inside. Its routing
+# LEF leaves M6 open, because the global router blocks the layer above a
+# macro's top obstruction: with the full abstract, M7 had no capacity over the
+# quadrants and the outer quadrants' nets overflowed over the inner ones (run
+# r6). The obstruction stops short of the west and east edges, where the link
+# and vault pins lie on M6.
+source $::env(PROJECT_ROOT)/flow/javelin/setup.tcl
+set block [ord::get_db_block]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set pin_margin [dbu 0.5]
+foreach name $::quadrants {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $pin_margin}] [$box yMin] \
+    [expr {[$box xMax] - $pin_margin}] [$box yMax]
+  puts "pre_grt: M6 obstructed over $name"
+}

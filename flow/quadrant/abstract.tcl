@@ -28,6 +28,23 @@ set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
 puts "abstract: wrote $lib"
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-  puts "abstract: wrote $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef"
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  puts "abstract: wrote $lef"
+
+  # Write the top's routing copy without the M6 obstruction. The global router
+  # blocks the layer above a macro's top obstruction, which took M7 away over
+  # every quadrant (run r6). The top obstructs M6 over the quadrants itself.
+  set stream [open $lef]
+  set text [read $stream]
+  close $stream
+  set count [regsub {\n    LAYER M6 ;\n( +RECT [^\n]*\n)+} $text "\n" text]
+  if {$count != 1} {
+    error "abstract: $count M6 obstructions in $lef, expected one"
+  }
+  set routing_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_routing.lef
+  set stream [open $routing_lef w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "abstract: wrote $routing_lef"
 }

@@ -72,7 +72,9 @@ First review
        ``set_max_delay`` 0.5 ns with ``-ignore_clock_latency``, pointer flops
        next to the first synchronizer stage.
      - ``signoff run --early`` at both levels in CI (sdc and constrained
-       checks against the locked bound). Runs in CI from commit 5b0ad67.
+       checks against the locked bound). Runs in CI from commit 5b0ad67. The
+       whole sign-off of the routed quadrant of run r6 passes sdc, constrained
+       and exceptions with the bound in every mode.
    * - R7
      - Credits returned across the top to the source dispatch make the refill
        loop 4 to 6 cycles, so a link alternating between two vaults falls
@@ -117,7 +119,7 @@ First review
        writers; link inputs are captured on the falling edge.
      - First synthesis (cells and flops per unit), floorplan and placement
        runs (utilization, band density), hold-buffer count after the first
-       hold repair. First synthesis and placement done (run q1, the record "First placement of both levels"). Hold buffers in the quadrant: 10,916 in run r1 (chains stitched before the tree), 2,545 in run r2 (chains restitched along the tree's leaves, split-gate tree, 10 ps margin); at the top 1,328 after the tree in run r1, with SRAM clock pins hung on leaf buffers. The band's density after routing is not measured yet.
+       hold repair. First synthesis and placement done (run q1, the record "First placement of both levels"). Hold buffers in the quadrant: 10,916 in run r1 (chains stitched before the tree), 2,545 in run r2 (chains restitched along the tree's leaves, split-gate tree, 10 ps margin), 471 in run r6; at the top 1,328 after the tree in run r1, with SRAM clock pins hung on leaf buffers, and 1,559 in run r6. The band's density after routing is not measured, because the top is not routed.
    * - R11
      - 576 vault pins on a 33 um edge exceed the 343 slots of M4 at two-track
        spacing.
@@ -125,7 +127,7 @@ First review
      - The quadrant grows to about 40 um, and vault pins use M4 and M6 at
        one-track spacing.
      - Floorplan run with pin placement and the project's floorplan check of
-       pin sides and layers. Floorplan with pin placement done (run q1); the floorplan check passes on runs r1 and r2 (every pin on its edge, layer and track, none closer than one track) and runs in CI.
+       pin sides and layers. Floorplan with pin placement done (run q1); the floorplan check passes on runs r1, r2 and r6 (every pin on its edge, layer and track, none closer than one track) and runs in CI.
    * - R12
      - With one flit staged per vault and no reservation, streams gap under
        load; reading four in five as data flits alone put the write-data ports

@@ -130,8 +130,45 @@ tree and global-route parasitics. They are not sign-off figures.
      - 14,976 congested edges at the fifth extra iteration (M7 reserve 10%)
      - not reached
      - as r3
+   * - r6
+     - quadrant
+     - 01b559d
+     - GDS and whole sign-off (SIGNOFF FAIL: 22 checks passed; open slack, slew and the register match)
+     - 76,353 placed, 81,182 final
+     - 58.2% placed, 61.5% final
+     - placed CCLK -78.7, LCLK -21.6; global route +5.0; sign-off f1 SS -0.34
+     - placed CCLK -1.82; sign-off f1 SS -0.0003 (one endpoint)
+     - sign-off shift FF -6.4 ps (103 endpoints); 471 hold buffers after the tree, 219 at global route
+     - 0
+     - 0 after detailed routing (38,702 after its first iteration); sign-off drc and routing pass
+     - 21,520 (328.0 x 65.6 um)
+   * - r6
+     - javelin
+     - 01b559d
+     - global routing, stopped with overflow
+     - 63,704 placed
+     - 62.3% placed
+     - placed CCLK_A -126.1; after the tree -215.5
+     - placed CCLK_A -38.3; after the tree -15.4
+     - -164.1 after repair (1,559 hold buffers)
+     - 13,201 congested edges at the fifth extra iteration (overflow 31,163; 30,260 with M7's reserve removed)
+     - not reached
+     - 169,804 (336.3 x 504.9 um)
+   * - r7
+     - javelin
+     - cd0a8fe (ring stream queue)
+     - detailed placement
+     - 62,165 placed
+     - 62.2% placed
+     - placed CCLK_A -100.7 in the stream queues (-110.0 at scan_out[8] with ideal clocks), LCLK -13.3
+     - placed CCLK_A -4.0
+     - not reached
+     - not reached
+     - not reached
+     - 169,804 (336.3 x 504.9 um)
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
-trees and routing" (runs r1 and r2) and "Quadrant routing and first sign-off,
-top floorplan and tree" (runs r2 to r5).
+trees and routing" (runs r1 and r2), "Quadrant routing and first sign-off,
+top floorplan and tree" (runs r2 to r5) and "Quadrant run r6 to GDS and
+sign-off, top global routing" (runs r6 and r7).

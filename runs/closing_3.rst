@@ -1,0 +1,176 @@
+Quadrant run r6 to GDS and sign-off, top global routing (runs r6 and r7)
+=======================================================================
+
+Run r6 rebuilt both levels from a clean build folder at commit 01b559d. The
+quadrant went to GDS and through a whole sign-off, and its closing ECO ran on
+the routed database. The top went through placement, its tree and global
+routing on the quadrant's r6 views, and stops at global routing with overflow
+again. Run r7 is the top's placement on the ring stream queue of commit
+QUEUE_COMMIT.
+
+Quadrant changes (run r6)
+-------------------------
+
+Three changes went into run r6 from the misses of run r2:
+
+- The flow repairs ``desc_in_data`` and ``desc_in_valid`` 3% of the period
+  (setup) and 10 ps (hold) harder than sign-off asks, in the flow's
+  constraints only. Run r2 met both at placement and missed by 32.5 ps (setup
+  f1/SS) and 3.3 ps (hold shift/FF) after routing.
+- The tree step repairs slew and capacitance before timing, because the split
+  clock gates' SE nets are built after placement's repair.
+- The descriptor and dispatch pin groups reach 0.495 of the band-facing edge
+  (0.46 before), to the keep-out's west edge.
+
+.. code-block:: text
+
+   quadrant-synth: finished in 148 s
+   quadrant-place: finished in 529 s
+   4_1_cts   Elapsed time: 4:26   (471 hold buffers; 2,545 in run r2)
+   5_1_grt   Elapsed time: 8:05
+   [INFO DRT-0199]   Number of violations = 38702.    (first iteration)
+   [INFO DRT-0199]   Number of violations = 0.
+   5_2_route Elapsed time: 1:12:12  Peak memory: 29128108KB
+
+Detailed routing took 72 minutes on 8 threads, against 128 in run r2.
+
+Quadrant sign-off (run r6)
+--------------------------
+
+SIGNOFF_R6
+
+Scan shift
+----------
+
+Chain 1 of the routed quadrant in run r2 "never reached scan_out[1]". The
+chain was whole: a trace of the netlist from ``scan_in[1]`` through every SI
+reached ``scan_out[1]`` after 5,953 flops, 257 of them falling-edge. The
+testbench took each chain's polarity from its length, and chain 1, whose
+rising-edge head passes each bit to the first falling-edge flop in the same
+cycle, has 5,952 stages but 5,953 inverting flops. The testbench now searches
+for the pattern in both polarities and the script checks the polarity against
+the list's flop count (commit f9ef10d). Both chains of the routed quadrant of
+run r6 pass (11,459 and 5,952 stages), and a chain list with one flop fewer
+fails.
+
+Register match against the RTL
+------------------------------
+
+The rtl check failed on 4,019 of 16,769 registers on run r6's placed database,
+as on run r2. The synthesized netlist named each FIFO's storage as rows of four
+entries (``entry[1][0]`` of the netlist held ``entry[4][0]`` of the RTL),
+because the stock script merged the memory's words before mapping them to
+flops. The synthesis script now maps every memory to one register per entry
+right after elaboration (commit 18d4d24). On a floorplan of that netlist
+(variant r7x) the rtl check passes its registers, with 108 of 53,704 compare
+points resting on random cycles. Run r6's own database predates the change, so
+its sign-off still shows the miss.
+
+Gatesim
+-------
+
+The testbench now holds the design's assertions off until its first reset is
+released (commit 1826085). On run r6's synthesized netlist the 48 gatesim runs
+passed, where all 48 had failed within 20 ns before, and the whole sign-off of
+run r6 passed gatesim on both netlists.
+
+Quadrant closing ECO (run r6_eco)
+---------------------------------
+
+ECO_R6
+
+Top on the r6 views (run r6)
+----------------------------
+
+The top was synthesized, placed and given its tree on the quadrant's views of
+run r6 (placed views first, tree views from the tree step on). Its placement
+gate failed on 332 unconstrained endpoints: the 272 constant vault command
+bits known since the first placement, and 60 scan inputs in the throttle and
+the write path whose cause was not looked into. The flow went on from the
+placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - CCLK_A WNS
+     - TNS
+     - hold
+   * - placed (ideal clocks)
+     - -126.1 ps (stream queue entries)
+     - -38.3 ns, 558 endpoints
+     - not timed
+   * - after the tree and repair (832 s)
+     - -215.5 ps (``u_quadrant0/desc_in_data[327]``)
+     - -15.4 ns
+     - -164.1 ps (crossbar lane ``send_data``), 1,559 hold buffers
+
+After the tree, the worst paths are the relays' outputs into the quadrants'
+``desc_in`` pins and the quadrants' ``desc_out`` into the crossbar lanes. The
+tree gives the top's own registers about 300 ps more insertion than the
+quadrants' pins, to match the quadrants' own trees, so the relay registers
+launch late into the quadrants and capture the quadrants' outputs late.
+
+Global routing overflowed as in runs r3 to r5:
+
+.. code-block:: text
+
+   congestion-5.rpt:  13,201 congested edges, overflow 31,163 (27,153 vertical)
+   congestion-10.rpt: 13,199 congested edges, overflow 28,070
+
+The overflow lies over quadrants 1 and 2 (y 80 to 145 um and 360 to 425 um),
+where the outer quadrants' band-facing nets cross the inner ones. Giving M7
+its whole capacity (adjustment 0 in place of 0.10, variant r6g) left 30,260
+at the fifth extra iteration, so the reserve is not the cause. A global route
+without extra iterations showed where the crossings go:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Total Overflow
+   M3      2683013    873298   32.55%      182699
+   M5      2098727    643519   30.66%      159891
+   M7      1747889     90533    5.18%       11835
+
+Of the guides that cross quadrant 1 vertically, 789 lie on M3 and 715 on M5,
+which the quadrant's abstract blocks, and 47 on M7. With an obstruction on M2
+to M6 over each quadrant in the top's own database as well, the crossings
+moved to M7 (26.7% of M7), at most 185 of them through any 20 um of width,
+against about 310 M7 tracks there. The congestion report still gave zero
+vertical capacity at the gcells over the inner quadrants, and the overflow
+stayed at 30,781. Removing the M7 power straps changed neither.
+
+The cause is the quadrant's abstract. Its LEF obstructs M1 to M6 over the
+whole block, and the global router then blocks M7 above it too. Read with a
+copy of the LEF that leaves out the M6 obstruction, and with an obstruction on
+M6 over each quadrant in the top's database instead, the same placed and
+clock-tree database of run r7 gave:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Total Overflow
+   M3      2664723    640820   24.05%      4002
+   M5      2088658    416622   19.95%       266
+   M6      1572669    405250   25.77%       327
+   M7      4071893    536319   13.17%       798
+
+M7's resource rose from 1,740,629 to 4,071,893 while M6's stayed at
+1,572,669, and the overflow without extra iterations fell from about 353,000
+to about 5,400. The quadrant's abstract step now writes that routing copy of
+its LEF beside the full one, the top reads it, and the top's global-routing
+set-up obstructs M6 over each quadrant, 0.5 um short of its west and east
+edges, where the link and vault pins lie on M6 (run r8). The full LEF stays
+the hand-off view.
+
+Top with the ring stream queue (run r7)
+---------------------------------------
+
+TOP_R7
+
+Not run
+-------
+
+- Detailed routing of the top, and so the top's sign-off in every mode, flat
+  timing, the top's scan shift, the IR sum and the clock switch on a routed
+  top.
+- The quadrant with the new synthesis script beyond placement (variant r7
+  passed the placement gates and the floorplan check).

@@ -8,58 +8,60 @@ streamed from 32 SRAM buffers. The die is four copies of the hardened partition
 `quadrant` and the top level `javelin`, closed in three modes (`f1`, `f2`,
 `shift`).
 
-![The top level after placement in run r3: four quadrant stripes, the band with 32 SRAMs in four groups, the keep-out and the empty strip east of it](runs/r3_javelin_placed.png)
+![The top level after placement in run r7: four quadrant stripes, the band with 32 SRAMs in four groups, the keep-out and the empty strip east of it](runs/r7_javelin_placed.png)
 
-The picture is the top of run r3 after detailed placement, from the run
-record "Quadrant routing and first sign-off, top floorplan and tree" in
-`runs/`.
+The picture is the top of run r7 after detailed placement, from the run
+record "Quadrant run r6 to GDS and sign-off, top global routing" in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The quadrant is routed to GDS (run r2, 0
-routing violations) and has had its first whole `signoff run`: SIGNOFF FAIL,
-with 20 checks passed and the misses listed in `signoff/pending`. The top is
-placed with the descriptor relays and its reworked floorplan, has a clock tree,
-and stops at global routing with overflow, so the top has no whole sign-off
+The design is **not signed off**. The quadrant is routed to GDS (run r6, 0
+routing violations) and has had a whole `signoff run`: SIGNOFF FAIL, with 22
+checks passed, two failed only on pending rows that the run made stale (since
+removed), and three open with their figures in `signoff/pending`. The top is
+placed and has its clock tree on the quadrant's routed views, but its global
+routing overflows over the inner quadrants, so the top has no whole sign-off
 run in any mode yet. RTL freeze is not declared. The figures below name the
-commit and run that gave them.
+commit and run that gave them. Runs r6 and r7 are described in the run record
+"Quadrant run r6 to GDS and sign-off, top global routing" in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| read acceptance, sustained | 1000 permille | 1000 | bench `test=workload`, quadrant sign-off of run r2, commit f3ec828 RTL |
+| read acceptance, sustained | 1000 permille | 1000 | bench `test=workload`, commit 18d4d24 and later |
 | write acceptance, sustained | 800 permille | 900 | same |
 | vault issue, hot vault | 1000 permille | 1000 | same |
 | uncontended read latency, F1 | 16 core cycles | 10 (one more across the band, for the relays) | same |
-| bench, twelve runs | pass | pass, 21 of 21 items | `signoff run --only bench`, commit b19b766 |
-| line and branch coverage | 90% | pass | `signoff run`, quadrant, run r2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% and 95% (28 of 30, 19 of 20) | `signoff run --only mutants`, commit b19b766 |
-| bench on the netlists (gatesim) | pass | **fail**: the top's RTL assertions fire before reset from random start states | quadrant sign-off, run r2 |
+| bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant) | `signoff run --only bench`, commit cd0a8fe |
+| line and branch coverage | 90% | pass | quadrant sign-off, run r6 |
+| mutants caught | 85% of 30, 70% of 20 in control | 93% and 95% (28 of 30, 19 of 20) | `signoff run --only mutants`, commit cd0a8fe |
+| bench on the netlists (gatesim) | pass | pass on both quadrant netlists; top not run | quadrant sign-off, run r6 |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
-| clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.30 cycles | `tests/clock_switch/run.sh`, commit 5b0ad67 |
+| clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit 18d4d24 |
 | clock switch on the top netlist, steady pulse | 555.6 ps | **514.2 ps** SS, 521.5 ps FF (tree, placement RC); switches 5.84 cycles | `tests/clock_switch/netlist.sh`, run r5 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
-| scan shift through every chain | each chain at its length | quadrant final netlist: chain 0 at 11,459; **chain 1 fails** | `tests/scan_shift/run.sh`, run r2 |
-| four-state reset | no unknown control output | pass on RTL and both synthesized netlists | `tests/four_state/run.sh`, run r1 |
-| quadrant size | 78,000 logic cells | 69,980 | sign-off, run r2 |
-| top size | 51,000 logic cells | **52,280** with the relays | `signoff run --only size`, commit f3ec828 |
-| quadrant utilization | 58% | 58.2% placed, 61.4% routed | run r2, `scripts/targets/layout_targets.tcl` |
-| channels between quadrants | 12 um | 8.2 um | floorplan of run r3 |
-| SLVT share | 35% | 0% | run r2 (quadrant), run r3 (top) |
-| quadrant setup and hold, f1, f2, shift | met | **-32.5 ps** setup f1 SS, **-3.3 ps** hold shift FF; f2 met | quadrant sign-off, run r2 |
-| top setup after the tree | met | **-143.4 ps**, TNS -3.2 ns (placement RC) | run r5 |
-| quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 298.6 ps, 56.9 ps | `scripts/targets/clock_targets.tcl`, run r2 routed |
-| LCLK insertion and skew | 350 ps, 80 ps | 237.5 ps, 33.3 ps | same |
+| scan shift through every chain | each chain at its length | quadrant final netlist: 11,459 and 5,952 stages; top not routed | `tests/scan_shift/run.sh`, run r6 |
+| four-state reset | no unknown control output | pass on RTL and both synthesized netlists | `tests/four_state/run.sh`, run r7 netlists |
+| quadrant size | 78,000 logic cells | 69,980 | sign-off, run r6 |
+| top size | 51,000 logic cells | 50,930 | `signoff run --only size`, run r7 netlist |
+| quadrant utilization | 58% | 58.2% placed, 61.5% routed | run r6, `scripts/targets/layout_targets.tcl` |
+| channels between quadrants | 12 um | 8.2 um | floorplan of runs r3 to r7 |
+| SLVT share | 35% | 0% | run r6 (quadrant), run r7 (top) |
+| quadrant setup and hold, f1, f2, shift | met | **-0.34 ps** setup f1 SS (one endpoint), **-6.4 ps** hold shift FF (103 endpoints); f2 met | quadrant sign-off, run r6 |
+| quadrant slew | 320 ps | **337.4 ps** at 8 pins | quadrant sign-off, run r6 |
+| top setup | met | **-100.7 ps** placed (TNS -4.0 ns), **-215.5 ps** after the tree (run r6) | runs r6 and r7 |
+| quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 293.1 ps, 54.8 ps | `scripts/targets/clock_targets.tcl`, run r6 routed |
+| LCLK insertion and skew | 350 ps, 80 ps | 222.2 ps, 26.3 ps | same |
 | CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | **not met**: quadrant pins at 562 to 598 ps, top sinks up to 1,023 ps (placement RC) | run r5 |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.375%; top not measured | quadrant sign-off, run r2 |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant SIGNOFF FAIL; top not run | run r2 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.308%; top not measured | quadrant sign-off, run r6 |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant SIGNOFF FAIL (run r6); top not run | run r6 |
 
-What is open, in order: the quadrant's closing ECO, which stopped on a pin
-without an access point, and a recorded sign-off run after it; the bench's assertions before reset in gatesim; the
-RTL-match failures and scan chain 1 of the quadrant's final netlist, whose
-causes are not yet found; the top's routability (spreading the quadrant's
-band-facing pins, the SRAM columns), its clock tree, its size and its stream
-arbiter paths; then the top's routing, sign-off and flat timing, and RTL
-freeze.
+What is open, in order: the quadrant's remaining misses (hold in shift, slew
+and a setup miss of 0.34 ps), which the closing ECO addresses, and a quadrant
+run with the per-entry memory mapping, which the register match against the
+RTL needs; the top's global routing, whose overflow over the inner quadrants
+is not explained; the top's clock insertion across the hierarchy and the
+stream arbiter's paths; then the top's routing, sign-off and flat timing, and
+RTL freeze.
 
 ## Using the repository
 
@@ -70,7 +72,7 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants on `javelin` and lock, design and bench on `quadrant`, beside the quadrant flow through detailed placement with its gates (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies), the floorplan and scan check, and `signoff run --early` on the placed quadrant and the synthesized top; 49 minutes on twelve cores beside an ECO run (commit f15ee62), against the 20 minutes aimed at |
+| `make ci` | the test command, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants on `javelin` and lock, design and bench on `quadrant`, beside the quadrant flow through detailed placement with its gates (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies), the floorplan and scan check, and `signoff run --early` on the placed quadrant and the synthesized top; 45 minutes in the last landing's CI (2,682 s), against the 20 minutes aimed at |
 | `make model` | the two protocol models (outside CI) |
 | `make quadrant-place`, `make javelin-place` | the flow of one level through detailed placement |
 | `make quadrant-final`, `make javelin-final` | the flow of one level through routing to the final database, GDS and parasitics |

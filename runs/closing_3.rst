@@ -5,8 +5,9 @@ Run r6 rebuilt both levels from a clean build folder at commit 01b559d. The
 quadrant went to GDS and through a whole sign-off, and its closing ECO ran on
 the routed database. The top went through placement, its tree and global
 routing on the quadrant's r6 views, and stops at global routing with overflow
-again. Run r7 is the top's placement on the ring stream queue of commit
-QUEUE_COMMIT.
+again. Run r7 is the top's placement and tree on the ring stream queue of commit
+cd0a8fe and the quadrant's routed views, and run r8 the top with M7 given back
+over the quadrants.
 
 Quadrant changes (run r6)
 -------------------------
@@ -37,7 +38,40 @@ Detailed routing took 72 minutes on 8 threads, against 128 in run r2.
 Quadrant sign-off (run r6)
 --------------------------
 
-SIGNOFF_R6
+``signoff run signoff/quadrant.toml -D variant=r6 --record`` ran every check
+in 55 minutes on 6 jobs: SIGNOFF FAIL, 22 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, size, equiv, structure,
+       crossings, placement, grid, routing, drc, lvs, parasitics, corners,
+       power, ir, clocks, sdc, constrained, exceptions
+     - pass (IR drop 0.308%, limit 0.7%; port skew 35.7 ps)
+   * - slack
+     - setup f1/SS -0.34 ps on one endpoint (``same_address_q`` of a vault
+       queue into a scheduler leaf clock gate's enable); hold shift/FF -6.4 ps
+       on 103 endpoints (``wflit_in_data`` into the vault ports'
+       ``place_data``); f1 and f2 meet hold at FF with 5.0 ps
+   * - electrical
+     - slew over 320 ps at 8 pins in every mode, worst 337.4 ps at a scheduler
+       command register's D and 323.2 ps at a split clock gate's SE
+   * - rtl
+     - 4,019 of 16,769 registers differ, from the synthesis's naming (see
+       below)
+   * - gatesim, record
+     - failed only on their pending rows, which run r6 made stale: every
+       gatesim run passed on both netlists, and the run wrote its figures to
+       ``runs/signoff.csv``
+
+Against run r2, setup moved from -32.5 ps on 49 endpoints to -0.34 ps on one,
+and the hold miss moved from ``desc_in_data`` to ``wflit_in_data``, which the
+flow's extra margin does not cover. The project's own scripts on the same
+database: clock targets pass (CCLK insertion 293.1 ps, skew 54.8 ps; LCLK
+222.2 ps and 26.3 ps), layout targets pass (61.5% routed, no SLVT), the
+floorplan check passes, and the scan shift passes both chains.
 
 Scan shift
 ----------
@@ -77,7 +111,27 @@ run r6 passed gatesim on both netlists.
 Quadrant closing ECO (run r6_eco)
 ---------------------------------
 
-ECO_R6
+The closing ECO (``flow/lib/eco.tcl``) ran on run r6's routed database with
+the shift constraints, since the hold misses are in shift only. Its own timer
+read hold +5.55 ps before the repair, where sign-off reads -6.4 ps, so it
+repaired only what its margin of 10 ps caught: 6 slew buffers and 54 hold
+buffers, with 389 nets to route again.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_vault\[0\].u_vault/u_scheduler/open_row\[43\]$_DFFE_PP_/D does not have access point
+   eco: routing the nets of g_vault\[0\].u_vault/u_scheduler/open_row\[43\]$_DFFE_PP_ again after DRT-1231
+   [INFO DRT-0199]   Number of violations = 1830.
+   [INFO DRT-0199]   Number of violations = 389.     (every later iteration)
+
+The retry on DRT-1231 worked: the second detailed route found access to the
+pin. It ended with 389 violations, though (208 shorts, 120 end-of-line
+keep-outs, 45 spacing), spread over the block, and stayed there for every
+later iteration. The first attempt had been killed by the kernel's
+out-of-memory handler (30.7 GB) while the sign-off ran beside it. The ECO's
+database is not used, and run r6 stays the quadrant's deciding run. Why the
+incremental route stalls, and why the ECO's timer and sign-off disagree by
+12 ps on the same paths, is not yet found.
 
 Top on the r6 views (run r6)
 ----------------------------
@@ -164,7 +218,36 @@ the hand-off view.
 Top with the ring stream queue (run r7)
 ---------------------------------------
 
-TOP_R7
+Run r7 placed the top's RTL with the ring stream queue (commit cd0a8fe), whose
+pop moves only a read place, and with the per-entry memory mapping. Its
+synthesized netlist has 50,930 logic cells, under the limit of 51,000 (52,280
+in run r6). It used the quadrant's routed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run r6
+     - run r7
+   * - placed CCLK_A WNS
+     - -126.1 ps (queue entries)
+     - -100.7 ps (queue counters)
+   * - placed CCLK_A TNS
+     - -38.3 ns, 558 endpoints
+     - -4.0 ns, 86 endpoints
+   * - placed LCLK WNS
+     - -23.4 ps
+     - -13.3 ps
+   * - after the tree and repair, setup
+     - -215.5 ps, TNS -15.4 ns
+     - -78.2 ps, TNS -0.68 ns on 32 endpoints (``desc_in_data``)
+   * - after the tree and repair, hold
+     - -164.1 ps, 1,559 buffers
+     - met (+11.1 ps), 13,414 buffers
+
+Most of the difference after the tree comes from the quadrant's views: run r6
+used the views of the quadrant's tree, run r7 those of the routed quadrant.
+The 13,414 hold buffers, many at the SRAMs' address inputs, add 0.9% of area.
 
 Not run
 -------

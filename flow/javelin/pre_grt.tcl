@@ -4,7 +4,12 @@
 # top may use, and it carries every band-facing signal of quadrants 0 and 3
 # straight down to a pin row, with no cell or pin below it to reach. The
 # platform's 25% reserve there left run r3 overflowing above quadrants 1 and 2.
-set_global_routing_layer_adjustment M7 0.10
+set_global_routing_layer_adjustment M7 0.0
+
+# Keep 10% of M2 to M6 in reserve, not the platform's 25%. With M7 free over
+# the quadrants, the band's west part and the corridors carry the rest, and
+# at 25% global routing overflowed there on M4 and M6 (run r9).
+set_global_routing_layer_adjustment M2-M6 0.10
 
 # Obstruct M6 over each quadrant, which routes M1 to M6 inside. Its routing
 # LEF leaves M6 open, because the global router blocks the layer above a

@@ -157,13 +157,37 @@ tree and global-route parasitics. They are not sign-off figures.
    * - r7
      - javelin
      - cd0a8fe (ring stream queue)
-     - detailed placement
+     - clock tree
      - 62,165 placed
      - 62.2% placed
-     - placed CCLK_A -100.7 in the stream queues (-110.0 at scan_out[8] with ideal clocks), LCLK -13.3
-     - placed CCLK_A -4.0
+     - placed CCLK_A -100.7 in the stream queues (-110.0 at scan_out[8] with ideal clocks), LCLK -13.3; after the tree -78.2
+     - placed CCLK_A -4.0; after the tree -0.68
+     - met after repair (+11.1 ps, 13,414 hold buffers)
      - not reached
      - not reached
+     - 169,804 (336.3 x 504.9 um)
+   * - r8
+     - javelin
+     - 4912074 (routing copy of the quadrant's LEF)
+     - clock tree, stopped in hold repair (RSZ-0060 at 16,875 buffers)
+     - as r7
+     - as r7
+     - after the tree -253.7 before repair
+     - not reported
+     - -240.7 before repair, 8,100 endpoints
+     - not reached
+     - not reached
+     - 169,804 (336.3 x 504.9 um)
+   * - r9
+     - javelin
+     - r7's tree database, read again with the routing copy of the LEF; 0091e3d global-route set-up
+     - global routing, stopped on GRT-0228 at the fourth extra iteration
+     - as r7
+     - as r7
+     - as r7
+     - as r7
+     - as r7
+     - about 7,700 before the extra iterations, 182,668 at the stop (130,780 in the band)
      - not reached
      - 169,804 (336.3 x 504.9 um)
 
@@ -171,4 +195,4 @@ Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
 trees and routing" (runs r1 and r2), "Quadrant routing and first sign-off,
 top floorplan and tree" (runs r2 to r5) and "Quadrant run r6 to GDS and
-sign-off, top global routing" (runs r6 and r7).
+sign-off, top global routing" (runs r6 to r9).

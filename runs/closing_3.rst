@@ -1,4 +1,4 @@
-Quadrant run r6 to GDS and sign-off, top global routing (runs r6 and r7)
+Quadrant run r6 to GDS and sign-off, top global routing (runs r6 to r9)
 =======================================================================
 
 Run r6 rebuilt both levels from a clean build folder at commit 01b559d. The
@@ -248,6 +248,43 @@ in run r6). It used the quadrant's routed views.
 Most of the difference after the tree comes from the quadrant's views: run r6
 used the views of the quadrant's tree, run r7 those of the routed quadrant.
 The 13,414 hold buffers, many at the SRAMs' address inputs, add 0.9% of area.
+
+Top with M7 over the quadrants (runs r8 and r9)
+-----------------------------------------------
+
+Run r8 took the top from synthesis again with the routing copy of the
+quadrant's LEF. Its placement came out differently, and the tree step stopped
+in hold repair:
+
+.. code-block:: text
+
+   worst slack max -253.70
+   worst slack min -240.74
+   [INFO RSZ-0046] Found 8100 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 16875 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Run r7 had met hold after its tree with 13,414 buffers, so run r9 took run
+r7's tree database, read it again through DEF with the routing copy of the
+LEF (the clock muxes' fixed status and dont-touch set again by hand), and
+started global routing there. At the platform's 25% reserve on M2 to M6 it
+overflowed in the band's west part and the corridors (123,127 at the fifth
+extra iteration). A global route without extra iterations gave 22,600 of
+overflow at 25%, 7,700 at 10% and 5,800 with no reserve, so the reserve went
+to 10%. Global routing then stopped after its fourth extra iteration:
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (185, 748) usage=5100 limit=4500
+
+Its congestion report held 182,668 of overflow: 130,780 in the band (most at
+the keep-out's west corners, x 180 um, y 140 and 340 um, and in the band's
+west part), 31,596 in the two channels between quadrants and 20,292 over the
+quadrants. With M7 free, the band's west part and the corridors are now what
+overflows; the SRAM columns block M1 to M4 over much of the west part.
+The extra iterations made the overflow grow, from about 7,700 before them.
+Why, and why run r8's placement needed more hold buffers than the tool
+allows, is not yet found. Detailed routing of the top was not started.
 
 Not run
 -------

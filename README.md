@@ -20,9 +20,11 @@ routing violations) and has had a whole `signoff run`: SIGNOFF FAIL, with 22
 checks passed, two failed only on pending rows that the run made stale (since
 removed), and three open with their figures in `signoff/pending`. The top is
 placed and has its clock tree on the quadrant's routed views, but its global
-routing overflows over the inner quadrants, so the top has no whole sign-off
+routing still overflows: M7 over the quadrants is now free (the quadrant's
+abstract had taken it away), and the band's west part and the corridors
+overflow instead, so the top has no whole sign-off
 run in any mode yet. RTL freeze is not declared. The figures below name the
-commit and run that gave them. Runs r6 and r7 are described in the run record
+commit and run that gave them. Runs r6 to r9 are described in the run record
 "Quadrant run r6 to GDS and sign-off, top global routing" in `runs/`.
 
 | target | limit | measured | source |
@@ -48,20 +50,22 @@ commit and run that gave them. Runs r6 and r7 are described in the run record
 | SLVT share | 35% | 0% | run r6 (quadrant), run r7 (top) |
 | quadrant setup and hold, f1, f2, shift | met | **-0.34 ps** setup f1 SS (one endpoint), **-6.4 ps** hold shift FF (103 endpoints); f2 met | quadrant sign-off, run r6 |
 | quadrant slew | 320 ps | **337.4 ps** at 8 pins | quadrant sign-off, run r6 |
-| top setup | met | **-100.7 ps** placed (TNS -4.0 ns), **-215.5 ps** after the tree (run r6) | runs r6 and r7 |
+| top setup and hold | met | setup **-100.7 ps** placed (TNS -4.0 ns), **-78.2 ps** after the tree (TNS -0.68 ns); hold met after the tree with 13,414 buffers | run r7 |
 | quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 293.1 ps, 54.8 ps | `scripts/targets/clock_targets.tcl`, run r6 routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 222.2 ps, 26.3 ps | same |
 | CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | **not met**: quadrant pins at 562 to 598 ps, top sinks up to 1,023 ps (placement RC) | run r5 |
 | static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.308%; top not measured | quadrant sign-off, run r6 |
 | sign-off, every level and mode | SIGNOFF PASS | quadrant SIGNOFF FAIL (run r6); top not run | run r6 |
 
-What is open, in order: the quadrant's remaining misses (hold in shift, slew
-and a setup miss of 0.34 ps), which the closing ECO addresses, and a quadrant
-run with the per-entry memory mapping, which the register match against the
-RTL needs; the top's global routing, whose overflow over the inner quadrants
-is not explained; the top's clock insertion across the hierarchy and the
-stream arbiter's paths; then the top's routing, sign-off and flat timing, and
-RTL freeze.
+What is open, in order: the top's global routing, which overflows in the
+band's west part and the corridors once M7 is free over the quadrants, and
+whose extra iterations diverge (run r9); the top's clock insertion across the
+hierarchy and the stream arbiter's paths; then the top's routing, sign-off in
+f1, f2 and shift, flat timing, the IR sum and the top's scan shift. The
+quadrant's remaining misses (hold in shift by 6.4 ps, slew at 8 pins, setup
+by 0.34 ps) wait for a closing ECO whose detailed routing converges (run r6's
+ended with 389 violations), and the register match against the RTL for a
+quadrant run with the per-entry memory mapping. RTL freeze follows.
 
 ## Using the repository
 

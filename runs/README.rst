@@ -181,13 +181,13 @@ tree and global-route parasitics. They are not sign-off figures.
    * - r9
      - javelin
      - r7's tree database, read again with the routing copy of the LEF; 0091e3d global-route set-up
-     - global routing, stopped on GRT-0228 at the fourth extra iteration
+     - global routing with no overflow; detailed routing not finished
      - as r7
      - as r7
      - as r7
      - as r7
      - as r7
-     - about 7,700 before the extra iterations, 182,668 at the stop (130,780 in the band)
+     - 0 after 12 extra iterations (3,200 at the fifth; a first attempt without the routing layer range stopped on GRT-0228)
      - not reached
      - 169,804 (336.3 x 504.9 um)
 

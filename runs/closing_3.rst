@@ -267,24 +267,51 @@ in hold repair:
 Run r7 had met hold after its tree with 13,414 buffers, so run r9 took run
 r7's tree database, read it again through DEF with the routing copy of the
 LEF (the clock muxes' fixed status and dont-touch set again by hand), and
-started global routing there. At the platform's 25% reserve on M2 to M6 it
-overflowed in the band's west part and the corridors (123,127 at the fifth
-extra iteration). A global route without extra iterations gave 22,600 of
-overflow at 25%, 7,700 at 10% and 5,800 with no reserve, so the reserve went
-to 10%. Global routing then stopped after its fourth extra iteration:
+started global routing there. Its first attempt overflowed without end and
+stopped on GRT-0228 (182,668 at the stop), because the DEF did not carry the
+routing layer range, and global routing ran up to the pad layer:
 
 .. code-block:: text
 
+   [INFO GRT-0021] Max routing layer: Pad
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (185, 748) usage=5100 limit=4500
 
-Its congestion report held 182,668 of overflow: 130,780 in the band (most at
-the keep-out's west corners, x 180 um, y 140 and 340 um, and in the band's
-west part), 31,596 in the two channels between quadrants and 20,292 over the
-quadrants. With M7 free, the band's west part and the corridors are now what
-overflows; the SRAM columns block M1 to M4 over much of the west part.
-The extra iterations made the overflow grow, from about 7,700 before them.
-Why, and why run r8's placement needed more hold buffers than the tool
-allows, is not yet found. Detailed routing of the top was not started.
+With the range set again (signals M2 to M7, clocks M4 to M7), and with the
+top's reserve at 10% on M2 to M6 (a global route without extra iterations gave
+22,600 of overflow at the platform's 25% and 7,700 at 10%), global routing
+converged:
+
+.. code-block:: text
+
+   congestion-5.rpt:  3,200 congested edges, overflow 3,200
+   congestion-10.rpt:   267 congested edges, overflow 267
+
+At the tenth extra iteration, 266 of the 267 were one net, a repeater's
+output from (225.2, 176.9) to (225.2, 329.7) um, straight across the
+keep-out, which the placement's repair had buffered at the keep-out's south
+and north edges. Global routing was given 12 extra iterations and allowed to
+end with that overflow, so that detailed routing could take the net around
+the keep-out. It needed neither: the last iterations cleared it too.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Total Overflow
+   M2      1834836    347123   18.92%      0
+   M3      2325402    582170   25.04%      0
+   M4      1687150    361030   21.40%      0
+   M5      1743779    405882   23.28%      0
+   M6      1373750    386902   28.16%      0
+   M7      4071893    629887   15.47%      0
+   [INFO GRT-0018] Total wirelength: 1710006 um
+   [INFO ANT-0002] Found 0 net violations.
+
+Global routing took 12 minutes on 12 threads.
+
+Detailed routing of run r9 started on 12 threads and had not finished when
+this record was written. Run r9 is not reproducible by ``make``: it starts
+from run r7's tree database read through DEF, and its global routing had 12
+extra iterations with allow-congestion on the command line. Run r8, the same
+flow from synthesis, stopped in hold repair after the tree, as above.
 
 Not run
 -------

@@ -19,11 +19,10 @@ The design is **not signed off**. The quadrant is routed to GDS (run r6, 0
 routing violations) and has had a whole `signoff run`: SIGNOFF FAIL, with 22
 checks passed, two failed only on pending rows that the run made stale (since
 removed), and three open with their figures in `signoff/pending`. The top is
-placed and has its clock tree on the quadrant's routed views, but its global
-routing still overflows: M7 over the quadrants is now free (the quadrant's
-abstract had taken it away), and the band's west part and the corridors
-overflow instead, so the top has no whole sign-off
-run in any mode yet. RTL freeze is not declared. The figures below name the
+placed and has its clock tree on the quadrant's routed views, and global
+routing now ends without overflow (run r9), since the top takes M7 over the
+quadrants back from the quadrant's abstract. Detailed routing of the top has
+not finished, so the top has no whole sign-off run in any mode yet. RTL freeze is not declared. The figures below name the
 commit and run that gave them. Runs r6 to r9 are described in the run record
 "Quadrant run r6 to GDS and sign-off, top global routing" in `runs/`.
 
@@ -57,15 +56,16 @@ commit and run that gave them. Runs r6 to r9 are described in the run record
 | static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.308%; top not measured | quadrant sign-off, run r6 |
 | sign-off, every level and mode | SIGNOFF PASS | quadrant SIGNOFF FAIL (run r6); top not run | run r6 |
 
-What is open, in order: the top's global routing, which overflows in the
-band's west part and the corridors once M7 is free over the quadrants, and
-whose extra iterations diverge (run r9); the top's clock insertion across the
-hierarchy and the stream arbiter's paths; then the top's routing, sign-off in
-f1, f2 and shift, flat timing, the IR sum and the top's scan shift. The
-quadrant's remaining misses (hold in shift by 6.4 ps, slew at 8 pins, setup
-by 0.34 ps) wait for a closing ECO whose detailed routing converges (run r6's
-ended with 389 violations), and the register match against the RTL for a
-quadrant run with the per-entry memory mapping. RTL freeze follows.
+What is open, in order: the top's detailed routing, and a run of the top
+that `make` reproduces (run r9 started from run r7's tree database, and run
+r8, the same flow from synthesis, stopped in hold repair after the tree); the
+top's clock insertion across the hierarchy and its remaining setup misses
+(-78.2 ps after the tree); then the top's sign-off in f1, f2 and shift, flat
+timing, the IR sum and the top's scan shift. The quadrant's remaining misses
+(hold in shift by 6.4 ps, slew at 8 pins, setup by 0.34 ps) wait for a closing
+ECO whose detailed routing converges (run r6's ended with 389 violations), and
+the register match against the RTL for a quadrant run with the per-entry
+memory mapping. RTL freeze follows.
 
 ## Using the repository
 
@@ -76,7 +76,7 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants on `javelin` and lock, design and bench on `quadrant`, beside the quadrant flow through detailed placement with its gates (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies), the floorplan and scan check, and `signoff run --early` on the placed quadrant and the synthesized top; 45 minutes in the last landing's CI (2,682 s), against the 20 minutes aimed at |
+| `make ci` | the test command, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants on `javelin` and lock, design and bench on `quadrant`, beside the quadrant flow through detailed placement with its gates (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies), the floorplan and scan check, and `signoff run --early` on the placed quadrant and the synthesized top; 25 minutes in a rehearsal from a clean worktree with an empty HOME (1,523 s, commit 0091e3d), against the 20 minutes aimed at |
 | `make model` | the two protocol models (outside CI) |
 | `make quadrant-place`, `make javelin-place` | the flow of one level through detailed placement |
 | `make quadrant-final`, `make javelin-final` | the flow of one level through routing to the final database, GDS and parasitics |

@@ -94,7 +94,7 @@ First review
        pulse; a residual from the tree alone is a listed miss with its figure.
      - Clock-switch simulation on RTL and on the routed netlist with SDF.
        The RTL simulation passes (shortest pulse 555.556 ps, longest switch
-       5.30 cycles). The netlist simulation with SDF has run on the top after
+       5.19 cycles at commit 18d4d24). The netlist simulation with SDF has run on the top after
        its tree with placement parasitics, not yet on a routed top: in run r5
        the shortest steady pulse at a quadrant ``cclk`` is 514.2 ps at SS and
        521.5 ps at FF, a listed miss. The tree is built of buffers, because
@@ -107,8 +107,8 @@ First review
      - The SRAM groups are spread, bumps start at a 30 um pitch, and the 3%
        limit is shared as 0.7% quadrant and 2.3% top.
      - Sign-off ir at both levels and the project's sum check. The quadrant
-       drops 0.375% (sign-off of run r2). The top's drop and the sum are not
-       measured yet, because the top is not routed. The top's sources are
+       drops 0.375% (sign-off of run r2) and 0.308% (run r6). The top's drop
+       and the sum are not measured yet, because the top is not routed. The top's sources are
        12 um bump pads, three points each on the M9 strap below them.
    * - R10
      - The named storage alone is about 7,900 scan flops, so the quadrant

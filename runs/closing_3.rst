@@ -4,10 +4,11 @@ Quadrant run r6 to GDS and sign-off, top global routing (runs r6 to r9)
 Run r6 rebuilt both levels from a clean build folder at commit 01b559d. The
 quadrant went to GDS and through a whole sign-off, and its closing ECO ran on
 the routed database. The top went through placement, its tree and global
-routing on the quadrant's r6 views, and stops at global routing with overflow
-again. Run r7 is the top's placement and tree on the ring stream queue of commit
-cd0a8fe and the quadrant's routed views, and run r8 the top with M7 given back
-over the quadrants.
+routing on the quadrant's r6 views, and stopped at global routing with
+overflow again. Run r7 is the top's placement and tree on the ring stream
+queue of commit cd0a8fe and the quadrant's routed views. Runs r8 and r9 are the
+top with M7 given back over the quadrants, and run r9 is the first top whose
+global routing ends without overflow.
 
 Quadrant changes (run r6)
 -------------------------

@@ -314,6 +314,10 @@ from run r7's tree database read through DEF, and its global routing had 12
 extra iterations with allow-congestion on the command line. Run r8, the same
 flow from synthesis, stopped in hold repair after the tree, as above.
 
+The scan shift simulation passed on run r9's tree database with the routed
+quadrant's netlist in each of the four places: chains 0, 2, 4 and 6 at 11,459
+stages, 1, 3, 5 and 7 at 5,952, and the top's own chain 8 at 11,484, in 295 s.
+
 Not run
 -------
 

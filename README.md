@@ -40,7 +40,7 @@ commit and run that gave them. Runs r6 to r9 are described in the run record
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit 18d4d24 |
 | clock switch on the top netlist, steady pulse | 555.6 ps | **514.2 ps** SS, 521.5 ps FF (tree, placement RC); switches 5.84 cycles | `tests/clock_switch/netlist.sh`, run r5 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
-| scan shift through every chain | each chain at its length | quadrant final netlist: 11,459 and 5,952 stages; top not routed | `tests/scan_shift/run.sh`, run r6 |
+| scan shift through every chain | each chain at its length | quadrant final netlist: 11,459 and 5,952 stages; top after its tree (run r9): all nine chains; top not routed | `tests/scan_shift/run.sh`, runs r6 and r9 |
 | four-state reset | no unknown control output | pass on RTL and both synthesized netlists | `tests/four_state/run.sh`, run r7 netlists |
 | quadrant size | 78,000 logic cells | 69,980 | sign-off, run r6 |
 | top size | 51,000 logic cells | 50,930 | `signoff run --only size`, run r7 netlist |

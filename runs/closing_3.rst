@@ -309,7 +309,15 @@ the keep-out. It needed neither: the last iterations cleared it too.
 Global routing took 12 minutes on 12 threads.
 
 Detailed routing of run r9 started on 12 threads and had not finished when
-this record was written. Run r9 is not reproducible by ``make``: it starts
+this record was written:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 43339.     (first iteration, 25 minutes)
+       Completing 50% with 26084 violations.           (second iteration, 17 minutes in)
+       elapsed time = 00:16:55, memory = 26651.49 (MB).
+
+The quadrant's first iteration had left 38,702 in run r6. Run r9 is not reproducible by ``make``: it starts
 from run r7's tree database read through DEF, and its global routing had 12
 extra iterations with allow-congestion on the command line. Run r8, the same
 flow from synthesis, stopped in hold repair after the tree, as above.

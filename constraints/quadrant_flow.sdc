@@ -80,6 +80,12 @@ set_input_delay {*}$core_mean -min 0.0 -add_delay $band_inputs
 set_output_delay {*}$core_mean -max [expr {0.50 * $core_period}] $band_outputs
 set_output_delay {*}$core_mean -min 0.0 -add_delay $band_outputs
 
+# Flow margin on the write-flit inputs: the routed quadrant of run r6 missed hold in shift at FF by
+# 6.4 ps on wflit_in_data into the port's place_data registers (103 endpoints), where f1 and f2
+# at FF held 5.0 ps. The scan clock reaches those registers about 16 ps later against its port
+# mean than CCLK does, so the flow repairs hold there 20 ps harder; this line exists only in the flow.
+set_input_delay {*}$core_mean -min -20.0 -add_delay [get_ports {wflit_in_valid wflit_in_vault* wflit_in_last wflit_in_data*}]
+
 # Scan pins, chain 0 on the CCLK tree and chain 1 on the LCLK tree
 set_input_delay {*}$core_mean -max [expr {0.50 * $core_period}] [get_ports {scan_in[0]}]
 set_input_delay {*}$core_mean -min 0.0 -add_delay [get_ports {scan_in[0]}]

@@ -58,6 +58,12 @@ export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 
+# Repair slew and capacitance 10% inside their limits at every repair, global
+# route included: the routed quadrant of run r6 missed the slew limit at 8 pins
+# (337.4 ps at most) after the tree's repair had met it on estimated wires.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # Repair hold to 10 ps. Scan hops between flops of one leaf share the whole
 # tree and sit at 12 to 15 ps at the fast corner, so a 15 ps margin buffered
 # about 6,000 of them.

@@ -86,6 +86,16 @@ foreach entry $::sram_clock_pins {
   puts [format "clock: %s/%s on %s, %.1f um away" [$inst getName] $pin [[[$best findITerm A] getNet] getName] [um $best_distance]]
 }
 
+# Hang the quadrants' cclk pins on the tree, each on the node that clocks its
+# registers with the top's
+source $::env(PROJECT_ROOT)/flow/javelin/quadrant_clock.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+hang_quadrant_clocks
+estimate_parasitics -placement
+report_quadrant_clocks
+
 # Restitch the top's chain along the tree's leaves before hold repair
 scan_restitch_by_leaf $::scan_chains 10.0
 

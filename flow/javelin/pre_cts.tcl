@@ -19,6 +19,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
+# Take the quadrants' cclk pins off the core clock too. The tree builder puts
+# them on its macro tree with the clock gates and pads the register tree to
+# their views' insertion with delay buffers: in run r10 the top's registers
+# were clocked at 700 to 990 ps and the crossbar lanes' gates with the
+# quadrant pins at about 620 ps. Each pin is hung after the tree on the node
+# whose arrival plus the quadrant's own insertion meets the top's registers.
+set ::quadrant_clock_pins {}
+foreach name {u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm cclk]
+  lappend ::quadrant_clock_pins [list $name [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "clock: [llength $::quadrant_clock_pins] quadrant cclk pins taken off the tree"
+
 # Take the glitch-free mux's falling-edge inverters off its sources. Left on,
 # the tree builder gives the enable and synchronizer flops a tree of their own
 # and pads it to the depth of the core clock tree, so that run r1 clocked them

@@ -26,6 +26,47 @@ if {$::env(ABSTRACT_ODB) == "3_place.odb"} {
 set corner $::env(ABSTRACT_CORNER)
 set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
+
+# The placed view carries no insertion, but write_timing_model still gives its
+# clock pins clock tree paths through the unbuffered clock nets (cclk 322 ps,
+# lclk 1,481 ps at the slow corner in run r10). The top's placement takes a
+# macro's insertion off its arcs while clocks are ideal, and read its link
+# paths 564 ps short. Drop those timing groups from the placed view.
+if {$::env(ABSTRACT_ODB) == "3_place.odb"} {
+  set stream [open $lib]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set kept {}
+  set group {}
+  set dropped 0
+  foreach line $lines {
+    if {$group == {} && [regexp {^ +timing\(\) \{$} $line]} {
+      set group [list $line]
+      regexp {^( +)} $line -> indent
+      continue
+    }
+    if {$group != {}} {
+      lappend group $line
+      if {$line == "$indent\}"} {
+        if {[regexp {timing_type : (min|max)_clock_tree_path;} [join $group "\n"]]} {
+          incr dropped
+        } else {
+          lappend kept {*}$group
+        }
+        set group {}
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped != 4} {
+    error "abstract: $dropped clock tree paths in the placed view $lib, expected four"
+  }
+  set stream [open $lib w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
+  puts "abstract: dropped $dropped clock tree paths from the placed view"
+}
 puts "abstract: wrote $lib"
 if {$corner == "slow"} {
   set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

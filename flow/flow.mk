@@ -70,7 +70,12 @@ quadrant-grt: quadrant-cts
 quadrant-route: quadrant-grt
 	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),route),$@)
 
+# KLayout's DEF reader also reads every LEF in the DEF's folder, so the
+# placed or tree views' quadrant.lef stopped the GDS merge of run r10 with a
+# duplicate macro. The final step removes them; the views of the final
+# database are written after it.
 quadrant-final: quadrant-route
+	@rm -f $(addprefix $(call flow_results,quadrant)/,quadrant.lef quadrant_routing.lef)
 	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),finish),$@)
 	@klayout -zz -r flow/picture.py -rd level=quadrant -rd results=$(call flow_results,quadrant) \
 	  -rd odb_stage=6_final -rd png=$(FLOW_BUILD)/quadrant_final.png
@@ -89,6 +94,7 @@ quadrant-eco: quadrant-final
 	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_9_eco ECO_SOURCE=$(call flow_results,quadrant) \
 	  ECO_SDC=$(QUADRANT_ECO_SDC) ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10),$@)
+	@rm -f $(addprefix $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)/,quadrant.lef quadrant_routing.lef)
 	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) do-finish do-gds),$@ final)
 
 # Views of the routed quadrant after its ECO for the top, one session a corner

@@ -1,6 +1,9 @@
 # Javelin-ARB top level: sign-off configuration
 include = ["signoff/javelin.limits.toml", "signoff/javelin.bumps.toml"]
 design = "design.json"
+# the top reads four routed quadrants flat besides its own 77,000 cells, so
+# every tool gets three times its time-out
+patience = 3
 
 # flow variants of the databases, the top's and the quadrant's; make passes them with -D
 [vars]

@@ -78,7 +78,7 @@ quadrant-final: quadrant-route
 	@rm -f $(addprefix $(call flow_results,quadrant)/,quadrant.lef quadrant_routing.lef)
 	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),finish),$@)
 	@klayout -zz -r flow/picture.py -rd level=quadrant -rd results=$(call flow_results,quadrant) \
-	  -rd odb_stage=6_final -rd png=$(FLOW_BUILD)/quadrant_final.png
+	  -rd gds=$(call flow_results,quadrant)/6_final.gds -rd png=$(FLOW_BUILD)/quadrant_final.png
 
 # Closing ECO on the routed quadrant, in a variant of its own, then its final
 # database, GDS and parasitics. The ECO repairs one mode against the routed
@@ -146,7 +146,7 @@ javelin-route: javelin-grt
 javelin-final: javelin-route
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),finish),$@)
 	@klayout -zz -r flow/picture.py -rd level=javelin -rd results=$(call flow_results,javelin) \
-	  -rd extra_lefs=$(call flow_results,quadrant)/quadrant.lef -rd odb_stage=6_final -rd png=$(FLOW_BUILD)/javelin_final.png
+	  -rd gds=$(call flow_results,javelin)/6_final.gds -rd png=$(FLOW_BUILD)/javelin_final.png
 
 javelin-check:
 	@$(call flow_orfs,javelin,$(JAVELIN_SDC),run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_11_check $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB)))

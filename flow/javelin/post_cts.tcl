@@ -108,6 +108,12 @@ if {$::env(TOP_SETUP_REPAIR)} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
+
+  # Repair slew and capacitance first. The chains restitched above and the
+  # tree's moves leave long nets unrepaired: in run r11 a crossbar lane's
+  # register drove the 64 fF wire over quadrant 2 to quadrant 3's desc_in pins
+  # at 773 ps of slew, the worst setup path after the tree (-209 ps).
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   check_placement -verbose

@@ -7,10 +7,13 @@
 # to the pin.
 
 # Estimated delay of a repeated M5 clock wire and of one stage, from the top's
-# own trunk in run r10 (about 0.6 ps/um with BUFx10 to BUFx12f repeaters)
+# own trunk in run r10 (about 0.6 ps/um with BUFx10 to BUFx12f repeaters). A
+# node may lie up to 160 um from the pin: at 110 um the outer quadrants'
+# pins found no node early enough and came 70 to 83 ps late (run r13's first
+# tree, on the routed quadrant's views).
 set ::qclk_ps_per_um 0.55
 set ::qclk_stage_ps 25.0
-set ::qclk_reach_um 110.0
+set ::qclk_reach_um 160.0
 set ::qclk_buffer BUFx12f_ASAP7_75t_L
 
 # Latest arrival of the core clock's rising edge at a pin, in ps, or -1

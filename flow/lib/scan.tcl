@@ -205,10 +205,51 @@ proc serpentine {entries stripe start_x} {
   return $ordered
 }
 
+# Remove the clock gates whose enable synthesis tied to a TIEHI cell. Such a
+# gate passes every edge, but OpenSTA passes none through a gate whose enable
+# is held at 1, so the flow left the 60 flops behind one in the top's throttle
+# untimed (run r10). Their flops go onto the gate's clock net.
+proc remove_open_clock_gates {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [net_driver [[$inst findITerm ENA] getNet]] kind driver
+    if {$kind != "pin" || ![regexp {^TIEHI} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    set tie [$driver getInst]
+    set tie_net [$driver getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm getInst] != $inst} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $clock
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $gated
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+    incr removed
+  }
+  puts "scan: $removed clock gates with an enable tied high removed"
+}
+
 # Swap every flop of a chain's tree for its scan twin and hang its enable on
 # the scan enable port
 proc scan_insert {chains enable_port} {
   set block [ord::get_db_block]
+  remove_open_clock_gates
   set enable [[$block findBTerm $enable_port] getNet]
   set groups [scan_classify $chains]
   foreach chain $chains {

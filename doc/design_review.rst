@@ -73,8 +73,10 @@ First review
        next to the first synchronizer stage.
      - ``signoff run --early`` at both levels in CI (sdc and constrained
        checks against the locked bound). Runs in CI from commit 5b0ad67. The
-       whole sign-off of the routed quadrant of run r6 passes sdc, constrained
-       and exceptions with the bound in every mode.
+       whole sign-off of the routed quadrant of runs r6 and r10 passes sdc,
+       constrained and exceptions with the bound in every mode (run r10: 34,
+       26 and 3 items). The top's whole sign-off has not run (run r13 was in
+       detailed routing at the last status).
    * - R7
      - Credits returned across the top to the source dispatch make the refill
        loop 4 to 6 cycles, so a link alternating between two vaults falls
@@ -94,7 +96,7 @@ First review
        pulse; a residual from the tree alone is a listed miss with its figure.
      - Clock-switch simulation on RTL and on the routed netlist with SDF.
        The RTL simulation passes (shortest pulse 555.556 ps, longest switch
-       5.19 cycles at commit 18d4d24). The netlist simulation with SDF has run on the top after
+       5.19 cycles at commit 18d4d24, again at commit d912274). The netlist simulation with SDF has run on the top after
        its tree with placement parasitics, not yet on a routed top: in run r5
        the shortest steady pulse at a quadrant ``cclk`` is 514.2 ps at SS and
        521.5 ps at FF, a listed miss. The tree is built of buffers, because
@@ -107,8 +109,9 @@ First review
      - The SRAM groups are spread, bumps start at a 30 um pitch, and the 3%
        limit is shared as 0.7% quadrant and 2.3% top.
      - Sign-off ir at both levels and the project's sum check. The quadrant
-       drops 0.375% (sign-off of run r2) and 0.308% (run r6). The top's drop
-       and the sum are not measured yet, because the top is not routed. The top's sources are
+       drops 0.375% (sign-off of run r2), 0.308% (run r6) and 0.335% (run
+       r10). The top's drop and the sum are not measured yet, because the
+       top's sign-off has not run. The top's sources are
        12 um bump pads, three points each on the M9 strap below them.
    * - R10
      - The named storage alone is about 7,900 scan flops, so the quadrant
@@ -119,7 +122,7 @@ First review
        writers; link inputs are captured on the falling edge.
      - First synthesis (cells and flops per unit), floorplan and placement
        runs (utilization, band density), hold-buffer count after the first
-       hold repair. First synthesis and placement done (run q1, the record "First placement of both levels"). Hold buffers in the quadrant: 10,916 in run r1 (chains stitched before the tree), 2,545 in run r2 (chains restitched along the tree's leaves, split-gate tree, 10 ps margin), 471 in run r6; at the top 1,328 after the tree in run r1, with SRAM clock pins hung on leaf buffers, and 1,559 in run r6. The band's density after routing is not measured, because the top is not routed.
+       hold repair. First synthesis and placement done (run q1, the record "First placement of both levels"). Hold buffers in the quadrant: 10,916 in run r1 (chains stitched before the tree), 2,545 in run r2 (chains restitched along the tree's leaves, split-gate tree, 10 ps margin), 471 in run r6; at the top 1,328 after the tree in run r1, with SRAM clock pins hung on leaf buffers, and 1,559 in run r6; 578 in the quadrant of run r10, and 14,348 at the top of run r13 after the tree, most of their first stages at scan inputs between neighbouring flops. The band's density after routing is not measured, because the top's routing had not finished.
    * - R11
      - 576 vault pins on a 33 um edge exceed the 343 slots of M4 at two-track
        spacing.
@@ -127,7 +130,7 @@ First review
      - The quadrant grows to about 40 um, and vault pins use M4 and M6 at
        one-track spacing.
      - Floorplan run with pin placement and the project's floorplan check of
-       pin sides and layers. Floorplan with pin placement done (run q1); the floorplan check passes on runs r1, r2 and r6 (every pin on its edge, layer and track, none closer than one track) and runs in CI.
+       pin sides and layers. Floorplan with pin placement done (run q1); the floorplan check passes on runs r1, r2 and r6 and in the CI rehearsal of commit 5133e2f, whose quadrant flow is run r10's (every pin on its edge, layer and track, none closer than one track); the routed quadrant of run r10 has 0 routing and DRC violations.
    * - R12
      - With one flit staged per vault and no reservation, streams gap under
        load; reading four in five as data flits alone put the write-data ports

@@ -601,12 +601,27 @@ pin, and the LCLK mux sits at the ``lclk`` pin. At the top the SRAM clock pins
 hang on the input of the nearest leaf buffer of the CCLK tree, one buffer ahead
 of the flops that write them.
 
+The top's tree is built without the quadrants' ``cclk`` pins. Each quadrant
+clocks its registers one view insertion after its ``cclk`` pin (293.4 ps at the
+slow corner in the routed quadrant's view of run r10), so each pin is due that
+much ahead of the top's registers. After the tree is built, each pin is driven
+by a BUFx12f beside it from the tree node whose arrival, plus an estimated
+0.55 ps a micron of wire and 25 ps for the buffer, comes nearest the top
+registers' mean arrival less the view's insertion, within 160 um of the pin.
+In run r13 the four pins arrive at 458.8 to 477.7 ps against a target of
+470.1 ps, with the top's registers at a mean of 763.5 ps (placement
+parasitics, M5 clock wire). The tree builder put the pins on its macro tree
+with the clock gates and padded the register tree to their views' insertion
+instead, which clocked the top's registers at 700 to 990 ps (run r10).
+
 Size and outline
 ----------------
 
 The plan's estimates (26,000 cells and about 11,000 flops a quadrant, 17,000
 cells at the top) are replaced by the counts of the synthesized netlists, with
-clock gates, buffers and ties aside:
+clock gates, buffers and ties aside (the quadrant's from its sign-off of run
+r10, the top's from its sign-off size check on the netlist of run r7, whose
+RTL and synthesis script are those of run r10):
 
 .. list-table::
    :header-rows: 1
@@ -617,25 +632,72 @@ clock gates, buffers and ties aside:
      - clock gates
      - limit (1.5 times the planned cells)
    * - quadrant
-     - 69,980
-     - 17,412
+     - 70,092
+     - 17,404
      - 166
      - 78,000
    * - top
-     - 46,092
-     - 9,318
-     - 134
+     - 50,930
+     - 11,494
+     - 167
      - 51,000
 
 Most of the quadrant's flops are storage: the data FIFO (4,096), the four
 vault ports' flit places (4,096) and the vault queues (3,536). ``QUEUE_DEPTH``
 stays at 2, because a depth of 1 would hold one source-vault pair to a third
-of a command a cycle. The floorplan derives the quadrant's outline from the
-synthesized cell area with scan flops and taps at 58% utilization, and a
-height of 1.5 times the die's width over the stripes and the band. With these
-counts the quadrant is 328.9 x 66.7 um and the die 337.4 x 506.0 um (170,700
-um2), with channels of 8.2 um between quadrants 0 and 1 and between 2 and 3.
-The outline is stated as final at RTL freeze.
+of a command a cycle.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan derives the quadrant's outline from the synthesized cell area
+with scan flops and taps at 58% utilization, and a height of 1.5 times the
+die's width over the stripes and the band. The frozen RTL's quadrant netlist
+has 11,181.6 um2 of synthesized cells, 1,268.8 um2 more once its 17,404 flops
+are scan flops, and about 58 um2 of taps: 12,508 um2 at 58% asks for a core of
+21,566 um2. The floorplan script of run r10 writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - quadrant core
+     - 328.752 x 65.610 um (243 rows), 21,569 um2
+   * - quadrant outline
+     - 329.616 x 66.690 um, 21,982 um2
+   * - die
+     - 338.256 x 507.330 um, 171,607 um2, 1.5 tall per wide
+   * - channels between quadrants 0 and 1, and 2 and 3
+     - 8.190 um
+   * - band
+     - y 145.602 to 360.726 um (215.124 um)
+
+This outline is final with the RTL freeze below. Placed, the quadrant fills
+58.2% of its core (run r10), and 61.8% once routed with its tree and repair
+buffers.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit cd0a8fe (the ring stream queue), the
+last commit that changed ``rtl/``. Runs r10 to r13 (the run record "Quadrant
+run r10 and top runs r10 to r13") call for no further RTL change, because each
+miss that they show has a physical cause:
+
+- The top's worst placed paths, from the stream arbiter's pick registers into
+  the stream queues' counters, are about 675 ps of buffered wire in 1,200 ps.
+- The top's worst paths after the tree enter the quadrants' ``desc_in`` pins
+  over a neighbouring quadrant on unbuffered M7; their slew came from nets that
+  the flow did not repair after the tree.
+- The quadrant's setup miss (-6.4 ps, three endpoints) and its hold misses in
+  shift at FF (-5.0 ps, nine input ports) are for a closing ECO.
+- The top's CCLK insertion and skew are the tree's.
+- A clock gate in the throttle whose enable synthesis tied high is a
+  synthesis matter, not an RTL one.
+
+From the freeze on, an RTL change is an ECO, as the requirements' section on
+sign-off describes.
 
 Floorplan
 ~~~~~~~~~

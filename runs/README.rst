@@ -190,9 +190,82 @@ tree and global-route parasitics. They are not sign-off figures.
      - 0 after 12 extra iterations (3,200 at the fifth; a first attempt without the routing layer range stopped on GRT-0228)
      - not reached
      - 169,804 (336.3 x 504.9 um)
+   * - r10
+     - quadrant
+     - cd0a8fe; flow of 0f6b62b
+     - GDS, whole sign-off, views
+     - 76,452 placed, 81,981 routed
+     - 58.2% placed, 61.8% routed
+     - placed CCLK -61.6, LCLK -29.4; sign-off f1 SS -6.4 (3 endpoints)
+     - placed CCLK -0.48
+     - sign-off shift FF -5.0 ps (9 input ports); 578 hold buffers after the tree
+     - 0
+     - 0 after detailed routing (40,416 after its first iteration); sign-off drc and routing pass
+     - 21,569 (328.8 x 65.6 um)
+   * - r10
+     - javelin
+     - cd0a8fe; flow of 1a0c8af
+     - clock tree (global routing stopped for run r11)
+     - 62,341 placed
+     - 62.0% placed
+     - placed CCLK_A -144.9 (LCLK -564.1 from the placed view's clock tree paths); after the tree -244.4
+     - placed CCLK_A -15.4
+     - met after repair (+11.8 ps), 15,356 hold buffers
+     - not reached
+     - not reached
+     - 170,686 (337.2 x 506.2 um)
+   * - r11
+     - javelin
+     - as r10; quadrant pins hung after the tree (815dff0)
+     - global routing
+     - as r10
+     - as r10
+     - after the tree -223.0
+     - not reported
+     - 14,312 hold buffers
+     - 0
+     - not reached
+     - as r10
+   * - r12
+     - javelin
+     - as r11; slew repair after the tree (3ed14ae)
+     - clock tree (stopped when the routed view's insertion showed)
+     - as r10
+     - as r10
+     - after the tree -167.3
+     - not reported
+     - 14,313 hold buffers
+     - not reached
+     - not reached
+     - as r10
+   * - r13
+     - javelin
+     - as r12, on the routed quadrant's views, nodes within 160 um
+     - detailed routing (running at the last status)
+     - as r10
+     - as r10
+     - after the tree -167.3
+     - not reported
+     - +11.8 ps after repair, 14,348 hold buffers
+     - 0 (1,310 s, 12 threads)
+     - 44,171, 10,781 and 8,596 after the first three iterations
+     - as r10
+   * - r14
+     - javelin
+     - r13's netlist; placed quadrant view without clock tree paths (5133e2f), open clock gate removed (08879d3)
+     - detailed placement (experiment)
+     - 62,658 placed
+     - 62.0% placed
+     - placed CCLK_A -182.0 at scan_out[8] (ideal clock), -81.6 in the stream queues; LCLK -53.9
+     - placed CCLK_A -2.5
+     - not reached
+     - not reached
+     - not reached
+     - as r10
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
 trees and routing" (runs r1 and r2), "Quadrant routing and first sign-off,
-top floorplan and tree" (runs r2 to r5) and "Quadrant run r6 to GDS and
-sign-off, top global routing" (runs r6 to r9).
+top floorplan and tree" (runs r2 to r5), "Quadrant run r6 to GDS and
+sign-off, top global routing" (runs r6 to r9) and "Quadrant run r10 and top
+runs r10 to r13" (runs r10 to r14).

@@ -227,5 +227,11 @@ clock gate whose enable is tied high (commit 08879d3). It is an experiment on
 With ideal clocks ``scan_out[8]`` carries none of the tree's insertion, as in
 run r7 (-110.0 ps there). The stream queues improve from -144.9 to -81.6 ps
 and the total from -15.4 to -2.5 ns: the wrong link paths of the old placed
-view had drawn the timing-driven placer's weight. The next top run starts from
-this placement.
+view had drawn the timing-driven placer's weight.
+
+Its tree on the routed quadrant's views (345 s, 3 threads) needed 12,591 hold
+buffers (14,348 in run r13) and 321 repair buffers, and left setup at -190.9
+ps (run r13: -167.3 ps); the quadrant pins came at 401.9 to 468.4 ps against a
+458.6 ps target, quadrant 0's 57 ps early, since the wire estimate runs high
+over 142 um. The placement is better and the tree is not, so the next top run
+needs both this placement and work on the tree's spread.

@@ -204,7 +204,23 @@ third level at 408 ps. On the register side the tree builder puts about 110 ps
 of delay buffers ahead of the register tree to match the gated branches, whose
 gates drive trees of their own of up to three levels (the lane gates have 64
 flops each). The spread among the top's registers, not the quadrant pins, is
-what breaks the 590 ps and 100 ps targets.
+what breaks the 590 ps and 100 ps targets. By unit (run r13, 10th to 90th
+percentile):
+
+.. code-block:: text
+
+   crossbar lanes, behind their gates (4,064)     671 to 843 ps (min 632)
+   crossbar lanes, free (288)                     774 to 826 ps
+   crossbar relays, behind their gates (2,048)    781 to 869 ps
+   stream arbiter, behind its gates (512)         698 to 753 ps (min 661)
+   stream arbiter, free (380)                     763 to 806 ps
+   throttle, free (1,400)                         769 to 810 ps
+   write buffers, free (1,412)                    764 to 894 ps (max 962)
+   write-flit registers (1,024)                   762 to 827 ps (max 931)
+
+The gated branches start up to 140 ps before the free ones and the write
+buffers' registers end 130 ps after them: the tree builder balances the gates'
+own trees against the register tree only on average.
 
 Top placement again (experiment r14)
 ------------------------------------

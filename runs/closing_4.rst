@@ -249,5 +249,6 @@ Its tree on the routed quadrant's views (345 s, 3 threads) needed 12,591 hold
 buffers (14,348 in run r13) and 321 repair buffers, and left setup at -190.9
 ps (run r13: -167.3 ps); the quadrant pins came at 401.9 to 468.4 ps against a
 458.6 ps target, quadrant 0's 57 ps early, since the wire estimate runs high
-over 142 um. The placement is better and the tree is not, so the next top run
+over 142 um. Its global routing ended with no overflow (1,160 s at 3
+threads). The placement is better and the tree is not, so the next top run
 needs both this placement and work on the tree's spread.

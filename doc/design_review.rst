@@ -76,7 +76,7 @@ First review
        whole sign-off of the routed quadrant of runs r6 and r10 passes sdc,
        constrained and exceptions with the bound in every mode (run r10: 34,
        26 and 3 items). The top's whole sign-off has not run (run r13 was in
-       detailed routing at the last status).
+       detailed routing at 4 violations when the session stopped).
    * - R7
      - Credits returned across the top to the source dispatch make the refill
        loop 4 to 6 cycles, so a link alternating between two vaults falls

@@ -248,7 +248,7 @@ tree and global-route parasitics. They are not sign-off figures.
      - not reported
      - +11.8 ps after repair, 14,348 hold buffers
      - 0 (1,310 s, 12 threads)
-     - 44,171, 10,781 and 8,596 after the first three iterations
+     - 44,171, 10,781, 8,905 and 1,664 after the first four iterations, 111 after the 12th, 4 at the 32nd (still running at the session's stop)
      - as r10
    * - r14
      - javelin

@@ -252,3 +252,26 @@ ps (run r13: -167.3 ps); the quadrant pins came at 401.9 to 468.4 ps against a
 over 142 um. Its global routing ended with no overflow (1,160 s at 3
 threads). The placement is better and the tree is not, so the next top run
 needs both this placement and work on the tree's spread.
+
+Top detailed routing (run r13)
+------------------------------
+
+Detailed routing of run r13 started at 04:22 on 12 threads and was still
+running when the session stopped, four hours later:
+
+.. code-block:: text
+
+   iteration      violations   time
+   0              44,171       40 min
+   1              10,781       49 min
+   2               8,905       25 min
+   3               1,664
+   4 to 12        876 to 111   5 to 7 min each
+   13 to 32       116 to 4     1 to 2 min each
+
+Most violations of the early iterations were end-of-line keep-outs, shorts
+and spacing on M2 to M4 in the band. The top has therefore no final database,
+GDS or sign-off from this session, and no flat timing, IR sum, top scan shift
+or netlist clock switch. Detailed routing of the top takes about four hours
+at 12 threads on this placement, so the next session starts it first, from
+experiment r14's placement, and closes the last violations by ECO.

@@ -28,8 +28,9 @@ on 3 endpoints, hold in shift at FF -5.0 ps on 9 input ports, slew 331.7 ps at
 5 pins). The top (run r13) is placed, has its tree on the routed quadrant's
 views with each quadrant pin hung on the node that balances it (pins at 458.8
 to 477.7 ps against 470.1 ps), and routes globally without overflow; its
-detailed routing was still running at the time of this status (8,596
-violations after its third iteration). The top has no whole sign-off yet. The
+detailed routing was still running when this session stopped: 44,171
+violations after its first iteration, 1,664 after the fourth, 4 at the 32nd
+(about 4 hours at 12 threads, 30.4 GB peak). The top has no whole sign-off yet. The
 figures below name the commit and run that gave them; runs r10 to r13 are in
 the run record "Quadrant run r10 and top runs r10 to r13" in `runs/`.
 

@@ -45,15 +45,15 @@ ci:
 # views of the quadrant after its closing ECO, then the command on each level and the project's
 # own scripts. It takes hours and runs outside CI.
 SIGNOFF_OUT = build/signoff
-QUADRANT_FINAL = build/flow/quadrant/results/asap7/quadrant/$(FLOW_VARIANT)_eco
+QUADRANT_FINAL = build/flow/quadrant/results/asap7/quadrant/$(FLOW_VARIANT)v
 JAVELIN_FINAL = build/flow/javelin/results/asap7/javelin/$(FLOW_VARIANT)
 signoff: cells
 	$(MAKE) quadrant-views
-	$(MAKE) javelin-final QUADRANT_VIEWS=quadrant-views QUADRANT_VARIANT=$(FLOW_VARIANT)_eco
+	$(MAKE) javelin-final QUADRANT_VIEWS=quadrant-views QUADRANT_VARIANT=$(FLOW_VARIANT)v
 	$(MAKE) handoff
 	@failed=""; \
-	signoff run signoff/quadrant.toml -D variant=$(FLOW_VARIANT)_eco --out $(SIGNOFF_OUT)/quadrant -j $(SIGNOFF_JOBS) || failed="$$failed quadrant"; \
-	signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT)_eco --out $(SIGNOFF_OUT)/javelin -j $(SIGNOFF_JOBS) || failed="$$failed javelin"; \
+	signoff run signoff/quadrant.toml -D variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/quadrant -j $(SIGNOFF_JOBS) || failed="$$failed quadrant"; \
+	signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/javelin -j $(SIGNOFF_JOBS) || failed="$$failed javelin"; \
 	$(MAKE) targets || failed="$$failed targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 

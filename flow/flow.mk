@@ -31,7 +31,7 @@ flow_timed = start=$$(date +%s); $(1) && \
   echo "$(2): finished in $$(( $$(date +%s) - start )) s"
 
 .PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-abstract quadrant-check
-.PHONY: quadrant-cts quadrant-cts-views quadrant-grt quadrant-route quadrant-final quadrant-eco quadrant-views
+.PHONY: quadrant-cts quadrant-cts-views quadrant-grt quadrant-route quadrant-final quadrant-eco quadrant-eco-hold quadrant-views
 .PHONY: javelin-synth javelin-floorplan javelin-place javelin-check
 .PHONY: javelin-cts javelin-grt javelin-route javelin-final
 .PHONY: flow-figures
@@ -81,27 +81,49 @@ quadrant-final: quadrant-route
 	  -rd gds=$(call flow_results,quadrant)/6_final.gds -rd png=$(FLOW_BUILD)/quadrant_final.png
 
 # Closing ECO on the routed quadrant, in a variant of its own, then its final
-# database, GDS and parasitics. The ECO repairs one mode against the routed
-# parasitics and routes the touched nets again. It repairs shift, because the
-# routed quadrant of run r6 missed hold only in shift at FF (103 endpoints on
-# the band inputs), and slew, which no mode's constraints change.
-QUADRANT_ECO_SDC ?= $(CURDIR)/constraints/quadrant_shift.sdc
-QUADRANT_ECO_VARIANT = $(FLOW_VARIANT)_eco
+# database, GDS and parasitics. The routed quadrant of run r10 missed setup in
+# f1 at SS by 6.4 ps (a vault queue's same_address_q into a scheduler clock
+# gate's enable) and slew by 11.7 ps at the enables of one vault queue's split
+# clock gates, whose buffer drives 37 pins. The ECO repairs both in f1 with
+# threshold swaps alone (flow/lib/eco_vt.tcl), which keep every wire, so it
+# needs no routing; the SLVT library is listed for it and for every later
+# step of that variant.
+QUADRANT_ECO_VARIANT = $(FLOW_VARIANT)v
+QUADRANT_ECO_RESULTS = $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)
+QUADRANT_ECO_VT = ASAP7_USE_VT="LVT RVT SLVT"
 quadrant-eco: quadrant-final
-	@mkdir -p $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)
+	@mkdir -p $(QUADRANT_ECO_RESULTS)
 	@cp $(call flow_results,quadrant)/1_2_yosys.v $(call flow_results,quadrant)/1_synth.sdc \
-	  $(call flow_results,quadrant)/scan_chains.txt $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)/
-	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) \
-	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_9_eco ECO_SOURCE=$(call flow_results,quadrant) \
-	  ECO_SDC=$(QUADRANT_ECO_SDC) ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10),$@)
-	@rm -f $(addprefix $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)/,quadrant.lef quadrant_routing.lef)
-	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) do-finish do-gds),$@ final)
+	  $(call flow_results,quadrant)/scan_chains.txt $(QUADRANT_ECO_RESULTS)/
+	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) $(QUADRANT_ECO_VT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt ECO_SOURCE=$(call flow_results,quadrant) \
+	  ECO_SDC=$(CURDIR)/constraints/quadrant_f1.sdc ECO_SETUP_MARGIN=10 \
+	  ECO_EXTRA_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef),$@)
+	@rm -f $(addprefix $(QUADRANT_ECO_RESULTS)/,quadrant.lef quadrant_routing.lef)
+	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) $(QUADRANT_ECO_VT) do-finish do-gds),$@ final)
+	@klayout -zz -r flow/picture.py -rd level=quadrant -rd results=$(QUADRANT_ECO_RESULTS) \
+	  -rd gds=$(QUADRANT_ECO_RESULTS)/6_final.gds -rd png=$(FLOW_BUILD)/quadrant_eco_final.png
+
+# A routed ECO (flow/lib/eco.tcl) for the hold misses that remain in shift at
+# FF, which thresholds can't mend: it adds buffers and routes the touched nets
+# again. It is not part of 'make signoff': its detailed routing needs over
+# 20 GB at three threads, and in run r10e1 it stopped, out of memory, beside
+# the top's detailed routing.
+QUADRANT_HOLD_ECO_VARIANT = $(FLOW_VARIANT)h
+quadrant-eco-hold: quadrant-eco
+	@mkdir -p $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_HOLD_ECO_VARIANT)
+	@cp $(QUADRANT_ECO_RESULTS)/1_2_yosys.v $(QUADRANT_ECO_RESULTS)/1_synth.sdc $(QUADRANT_ECO_RESULTS)/scan_chains.txt \
+	  $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_HOLD_ECO_VARIANT)/
+	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_HOLD_ECO_VARIANT) $(QUADRANT_ECO_VT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_9_eco ECO_SOURCE=$(QUADRANT_ECO_RESULTS) \
+	  ECO_SDC=$(CURDIR)/constraints/quadrant_shift.sdc ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10),$@)
+	@rm -f $(addprefix $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_HOLD_ECO_VARIANT)/,quadrant.lef quadrant_routing.lef)
+	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),FLOW_VARIANT=$(QUADRANT_HOLD_ECO_VARIANT) $(QUADRANT_ECO_VT) do-finish do-gds),$@ final)
 
 # Views of the routed quadrant after its ECO for the top, one session a corner
-QUADRANT_ECO_RESULTS = $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)
 quadrant-views: quadrant-eco
 	@for corner in slow fast typical; do \
-	  $(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) CORNERS=$$corner ABSTRACT_CORNER=$$corner \
+	  $(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) $(QUADRANT_ECO_VT) CORNERS=$$corner ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_SDC=$(QUADRANT_ABSTRACT_SDC) ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=$(QUADRANT_ECO_RESULTS)/6_final.spef \
 	    RUN_SCRIPT=$(CURDIR)/flow/quadrant/abstract.tcl RUN_LOG_NAME_STEM=6_9_views_$$corner) || exit 1; \
 	done

@@ -85,12 +85,14 @@ quadrant-final: quadrant-route
 # f1 at SS by 6.4 ps (a vault queue's same_address_q into a scheduler clock
 # gate's enable) and slew by 11.7 ps at the enables of one vault queue's split
 # clock gates, whose buffer drives 37 pins. The ECO repairs both in f1 with
-# threshold swaps alone (flow/lib/eco_vt.tcl), which keep every wire, so it
-# needs no routing; the SLVT library is listed for it and for every later
-# step of that variant.
+# threshold swaps alone, which keep every wire, so it needs no routing:
+# flow/lib/eco_vt.tcl finds the swaps and flow/lib/eco_vt_apply.tcl applies
+# them to the routed database in a session without the router. The SLVT
+# library is listed for both and for every later step of that variant.
 QUADRANT_ECO_VARIANT = $(FLOW_VARIANT)v
 QUADRANT_ECO_RESULTS = $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)
 QUADRANT_ECO_VT = ASAP7_USE_VT="LVT RVT SLVT"
+QUADRANT_ECO_SLVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 quadrant-eco: quadrant-final
 	@mkdir -p $(QUADRANT_ECO_RESULTS)
 	@cp $(call flow_results,quadrant)/1_2_yosys.v $(call flow_results,quadrant)/1_synth.sdc \
@@ -98,7 +100,10 @@ quadrant-eco: quadrant-final
 	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) $(QUADRANT_ECO_VT) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt ECO_SOURCE=$(call flow_results,quadrant) \
 	  ECO_SDC=$(CURDIR)/constraints/quadrant_f1.sdc ECO_SETUP_MARGIN=10 \
-	  ECO_EXTRA_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef),$@)
+	  ECO_EXTRA_LEFS=$(QUADRANT_ECO_SLVT_LEF)),$@)
+	@$(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) $(QUADRANT_ECO_VT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply ECO_SOURCE=$(call flow_results,quadrant) \
+	  ECO_EXTRA_LEFS=$(QUADRANT_ECO_SLVT_LEF))
 	@rm -f $(addprefix $(QUADRANT_ECO_RESULTS)/,quadrant.lef quadrant_routing.lef)
 	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) $(QUADRANT_ECO_VT) do-finish do-gds),$@ final)
 	@klayout -zz -r flow/picture.py -rd level=quadrant -rd results=$(QUADRANT_ECO_RESULTS) \

@@ -1,11 +1,17 @@
-# Closing ECO on a routed database that changes threshold voltages only.
+# Closing ECO on a routed database that changes threshold voltages only:
+# the session that finds the swaps.
 #
-# ASAP7's LVT and RVT twins of a cell share their outline and every pin and
-# metal shape (their LEFs differ only in the implant layer), so swapping one
-# for the other keeps every wire valid: the database needs no routing, only a
-# new fill, extraction and GDS. The round repairs setup and slew in one mode
-# against the routed parasitics, with threshold swaps alone, and then checks
-# that nothing but the master of existing cells changed.
+# ASAP7's LVT, RVT and SLVT twins of a cell share their outline and every pin
+# and metal shape (their LEFs differ only in the implant layer), so swapping
+# one for another keeps every wire valid: the database needs no routing, only
+# a new fill, extraction and GDS. This session repairs setup and slew in one
+# mode against the routed parasitics, with threshold swaps alone, checks that
+# nothing but the master of existing cells changed, and writes the swaps to
+# eco_vt_swaps.txt. It writes no database: the resizer's swaps go through the
+# global router's incremental mode, and a database written from it (run r10v)
+# had the wires of 8 nets at swapped cells broken (sign-off lvs: opens).
+# flow/lib/eco_vt_apply.tcl applies the list to the routed database in a
+# session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_ROOT)/flow/lib/common.tcl
@@ -60,7 +66,9 @@ proc vt_twin {master_name vt} {
 global_route -start_incremental
 
 # Setup: the resizer, told to swap thresholds and nothing else
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap" -skip_last_gasp -verbose
+# (ECO_SEQUENCE names other moves only to see the check below fail)
+set sequence [expr {[info exists ::env(ECO_SEQUENCE)] ? $::env(ECO_SEQUENCE) : "vt_swap"}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $sequence -skip_last_gasp -verbose
 
 # Slew: a pin over its limit gets a faster driver (RVT to LVT to SLVT), one round for
 # each remaining violator, until none is left or no driver can be swapped.
@@ -144,5 +152,12 @@ if {[llength [$block getInsts]] != [dict size $masters] || [llength [$block getN
 }
 puts "eco: $changed instances changed threshold, none added or removed"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+set stream [open $::env(RESULTS_DIR)/eco_vt_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set new [[$inst getMaster] getName]
+  if {[dict get $masters $name] != $new} {
+    puts $stream [list $name [dict get $masters $name] $new]
+  }
+}
+close $stream

@@ -252,20 +252,33 @@ tree and global-route parasitics. They are not sign-off figures.
      - as r10
    * - r14
      - javelin
-     - r13's netlist; placed quadrant view without clock tree paths (5133e2f), open clock gate removed (08879d3)
-     - detailed placement (experiment)
+     - r13's netlist; placed quadrant view without clock tree paths (5133e2f), open clock gate removed (08879d3); tree on run r10's routed quadrant views
+     - GDS, whole sign-off (quadrant views and GDS of run r10v)
      - 62,658 placed
      - 62.0% placed
-     - placed CCLK_A -182.0 at scan_out[8] (ideal clock), -81.6 in the stream queues; LCLK -53.9
+     - placed CCLK_A -182.0 at scan_out[8] (ideal clock), -81.6 in the stream queues; after the tree -190.9; sign-off f1 SS -287.0
      - placed CCLK_A -2.5
-     - not reached
-     - not reached
-     - not reached
+     - +7.5 ps after repair, 12,591 hold buffers; sign-off f1 FF -28.3 ps (239 endpoints)
+     - 0 (1,160 s, 3 threads)
+     - 3 M2 spacing violations to the quadrant's obstructions after 64 iterations (37,865 after the first; 12,530 s at 12 threads, 29.9 GB)
+     - as r10
+   * - r10v
+     - quadrant
+     - as r10; threshold ECO in f1 (9b0ff46, 6deb6bd)
+     - GDS, whole sign-off, views
+     - as r10 (4 cells changed threshold, 1 SLVT)
+     - as r10
+     - sign-off f1 SS +10.9
+     - not reported
+     - sign-off shift FF -5.0 ps (9 input ports)
+     - as r10
+     - as r10; sign-off lvs, drc and routing pass
      - as r10
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
 trees and routing" (runs r1 and r2), "Quadrant routing and first sign-off,
 top floorplan and tree" (runs r2 to r5), "Quadrant run r6 to GDS and
-sign-off, top global routing" (runs r6 to r9) and "Quadrant run r10 and top
-runs r10 to r13" (runs r10 to r14).
+sign-off, top global routing" (runs r6 to r9), "Quadrant run r10 and top
+runs r10 to r13" (runs r10 to r14) and "Quadrant ECO r10v and top run r14:
+both levels to GDS and whole sign-off" (runs r10v and r14).

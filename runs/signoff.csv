@@ -1,4 +1,22 @@
 name,figure,value
+javelin,bench_cycles,5370
+javelin,bench_read_accept_permille,1000
+javelin,bench_read_latency_cycles,10
+javelin,bench_vault_issue_permille,1000
+javelin,bench_write_accept_permille,900
+javelin,cell_area_um2,10407.1
+javelin,core_area_um2,170695
+javelin,die_area_um2,171607
+javelin,excepted_endpoints,354
+javelin,exceptions,42
+javelin,hold_slack_ns,-0.234829
+javelin,max_delays_ns,0.5
+javelin,period_ns,1.1111
+javelin,power_mw,345.158
+javelin,setup_slack_ns,-5.28342
+javelin,synth_cells,57490
+javelin,timed_endpoints,96819
+javelin,wire_length_um,1.58592e+06
 quadrant,bench_cycles,5370
 quadrant,bench_read_accept_permille,1000
 quadrant,bench_read_latency_cycles,10
@@ -13,7 +31,7 @@ quadrant,hold_slack_ns,-0.004963
 quadrant,max_delays_ns,0.5
 quadrant,period_ns,1.1111
 quadrant,power_mw,17.0997
-quadrant,setup_slack_ns,-0.006423
+quadrant,setup_slack_ns,0.010896
 quadrant,synth_cells,75975
 quadrant,timed_endpoints,111591
 quadrant,wire_length_um,629909

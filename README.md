@@ -8,10 +8,11 @@ streamed from 32 SRAM buffers. The die is four copies of the hardened partition
 `quadrant` and the top level `javelin`, closed in three modes (`f1`, `f2`,
 `shift`).
 
-![The top level after placement in run r7: four quadrant stripes, the band with 32 SRAMs in four groups, the keep-out and the empty strip east of it](runs/r7_javelin_placed.png)
+![The routed top level of run r14: four quadrant stripes, the band with 32 SRAMs, routing layers M2 to M7](runs/r14_javelin_routed.png)
 
-The picture is the top of run r7 after detailed placement, from the run
-record "Quadrant run r6 to GDS and sign-off, top global routing" in `runs/`.
+The picture is the routed top of run r14, streamed to GDS, from the run
+record "Quadrant ECO r10v and top run r14: both levels to GDS and whole
+sign-off" in `runs/`.
 
 ## Status
 
@@ -20,19 +21,25 @@ it stands at commit cd0a8fe, and the quadrant's outline with it (329.616 x
 66.690 um; die 338.256 x 507.330 um, 171,607 um2), as the specification's
 sections "Outline at RTL freeze" and "RTL freeze" state.
 
-The quadrant is routed to GDS (run r10, 0 routing and DRC violations) and has
-had a whole `signoff run`: SIGNOFF FAIL, with 23 checks passed, `rtl` failed
-only on a pending row that the run made stale (removed: the register match now
-passes), and two open with their figures in `signoff/pending` (setup -6.4 ps
-on 3 endpoints, hold in shift at FF -5.0 ps on 9 input ports, slew 331.7 ps at
-5 pins). The top (run r13) is placed, has its tree on the routed quadrant's
-views with each quadrant pin hung on the node that balances it (pins at 458.8
-to 477.7 ps against 470.1 ps), and routes globally without overflow; its
-detailed routing was still running when this session stopped: 44,171
-violations after its first iteration, 1,664 after the fourth, 4 at the 32nd
-(about 4 hours at 12 threads, 30.4 GB peak). The top has no whole sign-off yet. The
-figures below name the commit and run that gave them; runs r10 to r13 are in
-the run record "Quadrant run r10 and top runs r10 to r13" in `runs/`.
+Both levels are routed to GDS and each has had a whole `signoff run` in
+`f1`, `f2` and `shift` (commit 6deb6bd's flow):
+
+- The quadrant (run r10, closing ECO r10v by threshold swaps): SIGNOFF FAIL,
+  24 checks passed. Setup (+10.9 ps at f1/SS) and slew now pass; the run
+  failed on the two pending rows that the ECO made stale (removed since) and
+  on the one miss that stands, hold in shift at FF, -5.0 ps on 9 input ports.
+- The top (run r14, on the quadrant of run r10v): SIGNOFF FAIL, 19 checks
+  passed, 10 failed, every miss in `signoff/pending` with its figure. The
+  main one is the top's clock: insertion 826 ps against 590 ps and skew
+  across the hierarchy 264 ps against 100 ps, which gives setup -287.0 ps
+  at f1/SS (-328.3 ps flat) and hold misses at the quadrant boundaries.
+  Slew (673.6 ps), IR drop (2.82% against the top's 2.3%), 3 M2 spacing
+  violations left by detailed routing, and the constant vault command bits
+  that the quadrant's view hides are open too.
+
+The figures below name the commit and run that gave them; runs r10v and r14
+are in that record, runs r10 to r13 in "Quadrant run r10 and top runs r10 to
+r13".
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,36 +50,38 @@ the run record "Quadrant run r10 and top runs r10 to r13" in `runs/`.
 | bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant) | `signoff run --only bench`, commit cd0a8fe; quadrant sign-off, run r10 |
 | line and branch coverage | 90% | 100% and 100% | quadrant sign-off, run r10; in CI (`make ci`) |
 | mutants caught | 85% of 30, 70% of 20 in control | 93% and 100% | quadrant sign-off, run r10; in CI |
-| bench on the netlists (gatesim) | pass | pass, 24 of 24 items on the quadrant's netlists; top not run | quadrant sign-off, run r10 |
+| bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r10v and r14 |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit d912274 |
-| clock switch on the top netlist, steady pulse | 555.6 ps | **514.2 ps** SS, 521.5 ps FF (tree, placement RC); switches 5.84 cycles; not run on a routed top | `tests/clock_switch/netlist.sh`, run r5 |
+| clock switch on the top netlist, steady pulse | 555.6 ps | **541.0 ps** SS, **537.0 ps** FF (routed parasitics); switches 5.45 cycles | `tests/clock_switch/netlist.sh`, run r14 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
-| scan shift through every chain | each chain at its length | quadrant final netlist: 11,451 and 5,952 stages (run r10); top after its tree (run r9): all nine chains; no routed top | `tests/scan_shift/run.sh`, runs r10 and r9 |
+| scan shift through every chain | each chain at its length | pass: quadrant 11,451 and 5,952 stages (run r10v); top, all nine chains (chain 8 at 11,484) | `tests/scan_shift/run.sh`, runs r10v and r14 |
 | four-state reset | no unknown control output | pass on RTL and both synthesized netlists | `tests/four_state/run.sh`, run r10 quadrant and r13 top netlists |
 | quadrant size | 78,000 logic cells | 70,092 | quadrant sign-off, run r10 |
 | top size | 51,000 logic cells | 50,930 | `signoff run --only size`, run r7 netlist (same RTL and synthesis as r13) |
 | quadrant utilization | 58% | 58.2% placed, 61.8% routed | run r10, `scripts/targets/layout_targets.tcl` |
 | channels between quadrants | 12 um | 8.19 um | floorplan of run r10 |
-| SLVT share | 35% | 0% | run r10 (quadrant, routed), run r13 (top, placed) |
-| quadrant setup and hold, f1, f2, shift | met | **-6.4 ps** setup f1 SS (3 endpoints), **-5.0 ps** hold shift FF (9 input ports); f2 met | quadrant sign-off, run r10 |
-| quadrant slew | 320 ps | **331.7 ps** at 5 pins | quadrant sign-off, run r10 |
-| top setup and hold | met | setup **-144.9 ps** placed (TNS -15.4 ns), **-167.3 ps** after the tree, hold +11.8 ps after the tree with 14,348 buffers | runs r10 (placed) and r13 (tree) |
-| quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 293.8 ps, 51.1 ps | `scripts/targets/clock_targets.tcl`, run r10 routed |
+| SLVT share | 35% | quadrant 1 of 81,981 cells, top 0, die 0.0% | `scripts/targets/layout_targets.tcl`, runs r10v and r14 |
+| quadrant setup and hold, f1, f2, shift | met | setup +10.9 ps f1 SS; **-5.0 ps** hold shift FF (9 input ports) | quadrant sign-off, run r10v |
+| quadrant slew | 320 ps | met (331.7 ps at 5 pins in run r10 before the ECO) | quadrant sign-off, run r10v |
+| top setup and hold | met | setup **-287.0 ps** f1 SS (774 endpoints), hold **-28.3 ps** f1 FF (239); shift setup **-5.28 ns** at the link inputs | top sign-off, run r14 |
+| flat timing across the hierarchy | met | setup **-328.3 ps** f1 SS, hold **-31.5 ps** f1 FF, **-50.5 ps** shift FF | `scripts/targets/flat_timing.tcl`, runs r14 and r10v |
+| top slew | 320 ps | **673.6 ps** at 159 pins (SS) | top sign-off, run r14 |
+| quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 293.8 ps, 51.1 ps | `scripts/targets/clock_targets.tcl`, runs r10 and r10v routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 227.1 ps, 36.0 ps | same |
-| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | **not met**: top registers at 600 to 962 ps, quadrant pins at 459 to 478 ps plus the quadrant's 226 to 293 ps (placement RC, M5 clock wire); no routed top | run r13, after the tree |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.335%; top not measured | quadrant sign-off, run r10 |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant SIGNOFF FAIL (run r10); top not run | run r10 |
+| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | **826.2 ps** from cclk_a, **822.9 ps** from cclk_b, skew **264.4 ps** (routed parasitics) | `scripts/targets/clock_targets.tcl`, run r14 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.335%, top **2.815%**, sum **3.150%** (VDD) | sign-off ir, `scripts/targets/ir_sum.py`, runs r10v and r14 |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant SIGNOFF FAIL (run r10v, 24 passed), top SIGNOFF FAIL (run r14, 19 passed) | runs r10v and r14 |
 
-What is open, in order: the top's detailed routing and its whole sign-off in
-f1, f2 and shift, with flat timing, the IR sum, the top's scan shift and the
-netlist clock switch on a routed top; the top's clock insertion and the skew
-among its own registers (the tree builder's register tree and gated branches,
-not the quadrant pins); the top's setup misses after the tree (-167.3 ps,
-stream queues and ``desc_in``); the quadrant's three remaining misses, which
-wait for a closing ECO that can run beside nothing else (30 GB). The top's
-next placement improves with the placed view's fix (experiment r14: TNS -15.4
-to -2.5 ns, stream queues -144.9 to -81.6 ps).
+What is open, in order: the top's clock (insertion and the skew between its
+own registers and the quadrants', from the tree builder's register tree and
+gated branches), then the setup and hold misses that follow from it at the
+top and flat; the top's slew on the write path's long wires; the top's IR
+drop at the write-buffer SRAMs; the 3 M2 spacing violations (an ECO on the
+routed top); the structure, crossing and constrained findings of the constant
+vault command bits; the quadrant's hold miss in shift at FF (a routed ECO,
+`make quadrant-eco-hold`, which needs the memory that the top's routing
+takes); the clock switch's steady pulse at the quadrant pins (541.0 ps).
 
 ## Using the repository
 
@@ -87,7 +96,8 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 | `make model` | the two protocol models (outside CI) |
 | `make quadrant-place`, `make javelin-place` | the flow of one level through detailed placement |
 | `make quadrant-final`, `make javelin-final` | the flow of one level through routing to the final database, GDS and parasitics |
-| `make quadrant-eco` | the quadrant's closing ECO on its routed database, then its final database, GDS and parasitics |
+| `make quadrant-eco` | the quadrant's closing ECO on its routed database by threshold swaps, then its final database, GDS and parasitics |
+| `make quadrant-eco-hold` | a routed ECO for the quadrant's hold misses in shift (outside `make signoff`; over 20 GB) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own scripts (hours) |
 | `make handoff` | the views for top-level integration in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF and constraints |
 | `tests/clock_switch/run.sh` | the clock-switch simulation of the core clock mux |

@@ -65,8 +65,8 @@ targets:
 	@failed=""; \
 	run() { name=$$1; shift; echo "targets: $$name"; "$$@" || failed="$$failed, $$name"; }; \
 	run "clock switch" tests/clock_switch/run.sh; \
-	run "clock switch, netlist at SS" tests/clock_switch/netlist.sh $(JAVELIN_FINAL)/6_final.odb $(JAVELIN_FINAL)/6_final.spef ss; \
-	run "clock switch, netlist at FF" tests/clock_switch/netlist.sh $(JAVELIN_FINAL)/6_final.odb $(JAVELIN_FINAL)/6_final.spef ff; \
+	run "clock switch, netlist at SS" env QUADRANT_LIB=$(QUADRANT_FINAL)/quadrant_slow.lib tests/clock_switch/netlist.sh $(JAVELIN_FINAL)/6_final.odb $(JAVELIN_FINAL)/6_final.spef ss; \
+	run "clock switch, netlist at FF" env QUADRANT_LIB=$(QUADRANT_FINAL)/quadrant_fast.lib tests/clock_switch/netlist.sh $(JAVELIN_FINAL)/6_final.odb $(JAVELIN_FINAL)/6_final.spef ff; \
 	run "four-state reset" tests/four_state/run.sh; \
 	run "scan shift, quadrant" tests/scan_shift/run.sh quadrant $(QUADRANT_FINAL)/6_final.odb; \
 	run "scan shift, top" tests/scan_shift/run.sh javelin $(JAVELIN_FINAL)/6_final.odb $(QUADRANT_FINAL)/6_final.odb; \

@@ -42,18 +42,19 @@ ci:
 	$(MAKE) -j 2 ci-function ci-early
 
 # Whole sign-off from a clean checkout: both levels to GDS, the top on the
-# views of the quadrant after its closing ECO, then the command on each level and the project's
-# own scripts. It takes hours and runs outside CI.
+# views of the quadrant after its closing ECO, then the command on each level,
+# the hand-off views from what it read, and the project's own scripts. It
+# takes hours and runs outside CI.
 SIGNOFF_OUT = build/signoff
 QUADRANT_FINAL = build/flow/quadrant/results/asap7/quadrant/$(FLOW_VARIANT)v
 JAVELIN_FINAL = build/flow/javelin/results/asap7/javelin/$(FLOW_VARIANT)
 signoff: cells
 	$(MAKE) quadrant-views
 	$(MAKE) javelin-final QUADRANT_VIEWS=quadrant-views QUADRANT_VARIANT=$(FLOW_VARIANT)v
-	$(MAKE) handoff
 	@failed=""; \
 	signoff run signoff/quadrant.toml -D variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/quadrant -j $(SIGNOFF_JOBS) || failed="$$failed quadrant"; \
 	signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/javelin -j $(SIGNOFF_JOBS) || failed="$$failed javelin"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) targets || failed="$$failed targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 
@@ -79,18 +80,84 @@ targets:
 	if [ -n "$$failed" ]; then echo "targets: FAIL:$$failed"; exit 1; fi; \
 	echo "targets: PASS"
 
-# Views for top-level integration: GDS, LEF, Liberty, netlists, parasitics and constraints
+# Views for top-level integration: GDS, LEF, Liberty, netlists, parasitics and
+# constraints, from the databases that sign-off reads. The parasitics are
+# sign-off's own extraction, so the target first checks that each level's
+# sign-off read the handed-off database. The top's views read the quadrant
+# views that the top was built on (JAVELIN_QUADRANT_FINAL), which are the
+# handed-off ones unless named.
 HANDOFF = build/handoff
+HANDOFF_THREADS ?= 3
+QUADRANT_SIGNOFF = $(SIGNOFF_OUT)/quadrant
+JAVELIN_SIGNOFF = $(SIGNOFF_OUT)/javelin
+JAVELIN_QUADRANT_FINAL = $(QUADRANT_FINAL)
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+# Note a view's source for the manifest, or copy the view and note it
+handoff_note = echo "$(1) $(2)" >> $(HANDOFF)/sources.txt && echo "handoff: $(1) from $(2)"
+handoff_copy = cp $(1) $(HANDOFF)/$(2) && $(call handoff_note,$(2),$(1))
+
+# Write the top's timing view of one corner in a session of its own, from the
+# handed-off constraints, which shows that they read on their own
+javelin_abstract = ABSTRACT_CORNER=$(1) ABSTRACT_ODB=$(JAVELIN_FINAL)/6_final.odb \
+  ABSTRACT_SPEF=$(JAVELIN_SIGNOFF)/parasitics/$(2).spef ABSTRACT_SDC=$(HANDOFF)/javelin_f1.sdc \
+  ABSTRACT_QUADRANT_LIB=$(JAVELIN_QUADRANT_FINAL)/quadrant_$(1).lib ABSTRACT_OUTPUT=$(HANDOFF) \
+  $(HANDOFF_OPENROAD) flow/javelin/abstract.tcl
+
 handoff:
+# Sign-off of both levels on these files
+	@tclsh flow/handoff/signed_off.tcl $(QUADRANT_SIGNOFF) $(QUADRANT_FINAL)/6_final.odb $(QUADRANT_FINAL)/6_final.gds
+	@tclsh flow/handoff/signed_off.tcl $(JAVELIN_SIGNOFF) $(JAVELIN_FINAL)/6_final.odb $(JAVELIN_FINAL)/6_final.gds \
+	  $(addprefix $(JAVELIN_QUADRANT_FINAL)/,quadrant.lef quadrant_slow.lib quadrant_typical.lib quadrant_fast.lib)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(QUADRANT_FINAL)/6_final.gds $(HANDOFF)/quadrant.gds
-	cp $(QUADRANT_FINAL)/6_final.v $(HANDOFF)/quadrant.v
-	cp $(QUADRANT_FINAL)/6_final.spef $(HANDOFF)/quadrant.spef
-	cp $(QUADRANT_FINAL)/quadrant.lef $(QUADRANT_FINAL)/quadrant_*.lib $(HANDOFF)/
-	cp $(JAVELIN_FINAL)/6_final.gds $(HANDOFF)/javelin.gds
-	cp $(JAVELIN_FINAL)/6_final.v $(HANDOFF)/javelin.v
-	cp $(JAVELIN_FINAL)/6_final.spef $(HANDOFF)/javelin.spef
-	cp constraints/quadrant_f1.sdc constraints/quadrant_f2.sdc constraints/quadrant_shift.sdc $(HANDOFF)/
-	cp constraints/javelin_f1.sdc constraints/javelin_f2.sdc constraints/javelin_shift.sdc $(HANDOFF)/
+
+# GDS, the die with the quadrants merged in and the quadrant alone
+	@$(call handoff_copy,$(QUADRANT_FINAL)/6_final.gds,quadrant.gds)
+	@$(call handoff_copy,$(JAVELIN_FINAL)/6_final.gds,javelin.gds)
+	@klayout -zz -r flow/handoff/gds.py -rd gds=$(HANDOFF)/quadrant.gds -rd top=quadrant
+	@klayout -zz -r flow/handoff/gds.py -rd gds=$(HANDOFF)/javelin.gds -rd top=javelin -rd macros=quadrant:4
+
+# Constraints by mode
+	@for level in quadrant javelin; do \
+	  for mode in f1 f2 shift; do \
+	    tclsh flow/handoff/constraints.tcl constraints/$${level}_$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc || exit 1; \
+	    $(call handoff_note,$${level}_$$mode.sdc,constraints/$${level}_$$mode.sdc with its sourced files in place); \
+	  done; \
+	done
+
+# Quadrant abstract and timing views
+	@$(call handoff_copy,$(QUADRANT_FINAL)/quadrant.lef,quadrant.lef)
+	@$(call handoff_copy,$(QUADRANT_FINAL)/quadrant_slow.lib,quadrant_slow.lib)
+	@$(call handoff_copy,$(QUADRANT_FINAL)/quadrant_typical.lib,quadrant_typical.lib)
+	@$(call handoff_copy,$(QUADRANT_FINAL)/quadrant_fast.lib,quadrant_fast.lib)
+
+# Top timing views, and its abstract with the slow one
+	@$(call javelin_abstract,slow,SS)
+	@$(call handoff_note,javelin.lef,$(JAVELIN_FINAL)/6_final.odb by write_abstract_lef)
+	@$(call handoff_note,javelin_slow.lib,$(JAVELIN_FINAL)/6_final.odb by write_timing_model at SS)
+	@$(call javelin_abstract,typical,TT)
+	@$(call handoff_note,javelin_typical.lib,$(JAVELIN_FINAL)/6_final.odb by write_timing_model at TT)
+	@$(call javelin_abstract,fast,FF)
+	@$(call handoff_note,javelin_fast.lib,$(JAVELIN_FINAL)/6_final.odb by write_timing_model at FF)
+
+# Netlists, and netlists with supplies for LVS
+	@$(call handoff_copy,$(QUADRANT_FINAL)/6_final.v,quadrant.v)
+	@$(call handoff_copy,$(JAVELIN_FINAL)/6_final.v,javelin.v)
+	@HANDOFF_ODB=$(QUADRANT_FINAL)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/quadrant_lvs.v $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl
+	@$(call handoff_note,quadrant_lvs.v,$(QUADRANT_FINAL)/6_final.odb by write_verilog -include_pwr_gnd)
+	@HANDOFF_ODB=$(JAVELIN_FINAL)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/javelin_lvs.v $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl
+	@$(call handoff_note,javelin_lvs.v,$(JAVELIN_FINAL)/6_final.odb by write_verilog -include_pwr_gnd)
+
+# Sign-off's parasitics at each corner
+	@$(call handoff_copy,$(QUADRANT_SIGNOFF)/parasitics/SS.spef,quadrant_slow.spef)
+	@$(call handoff_copy,$(QUADRANT_SIGNOFF)/parasitics/TT.spef,quadrant_typical.spef)
+	@$(call handoff_copy,$(QUADRANT_SIGNOFF)/parasitics/FF.spef,quadrant_fast.spef)
+	@$(call handoff_copy,$(JAVELIN_SIGNOFF)/parasitics/SS.spef,javelin_slow.spef)
+	@$(call handoff_copy,$(JAVELIN_SIGNOFF)/parasitics/TT.spef,javelin_typical.spef)
+	@$(call handoff_copy,$(JAVELIN_SIGNOFF)/parasitics/FF.spef,javelin_fast.spef)
+
+# Manifest
+	@tclsh flow/handoff/manifest.tcl $(HANDOFF)
 
 -include flow/flow.mk

@@ -1,0 +1,771 @@
+Javelin-ARB integration notes
+=============================
+
+Javelin-ARB is one block of the logic die, 338.256 um wide and 507.330 um
+tall. Four copies of the hardened partition ``quadrant`` (329.616 x 66.690 um)
+lie across it as horizontal stripes, two south and two north of a central
+band. The top level ``javelin`` fills the band, the channels and the
+margins. It holds the crossbar, the 32 write-buffer SRAMs
+(``fakeregfile_128x64``), the throttle, the register port and the core clock
+mux. The host links enter on the west
+edge, the vault ports leave on the east edge, and the clocks, the test
+controls, the core reset and the register port are on the south edge. The
+ports and registers as the links and vault controllers see them are in the
+Javelin-ARB interface, and the design behind them is in the Javelin-ARB
+specification.
+
+The quadrant is signed off (SIGNOFF PASS, run r15v). The top is not. Its
+latest routed run, r14, fails sign-off, and the newer top with the project's
+own clock trunk (run r15g) has been placed, clocked and routed globally, but
+not yet routed in detail. Every measured figure on this page names the run
+that made it. A figure is marked as an estimate where it comes from global
+routing or the tree step, or where it rests on the SRAM's typical-only view
+or on a partition's abstract.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff``. It takes them from
+the databases that sign-off read, and it stops unless each level's sign-off
+report lists the hashes of that level's final database and GDS (and, at the
+top, of the quadrant LEF and Liberty views that the top was built on) and
+sign-off's parasitics exist for every corner. ``MANIFEST.txt`` then lists
+every file with its size, SHA-1 and source, and the commit of the checkout.
+
+The run and commit columns below give the views of the hand-off trial. Check
+them against ``MANIFEST.txt`` of the views that you receive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 26 9 9
+
+   * - file
+     - what it is
+     - made from
+     - run
+     - commit
+   * - ``quadrant.gds``
+     - quadrant layout
+     - the quadrant's final GDS
+     - r15v
+     - b0392f9
+   * - ``javelin.gds``
+     - die layout, with the four quadrant copies merged in and the 32 SRAMs
+       as empty cells
+     - the top's final GDS
+     - r14, on quadrant r10v
+     - 08879d3
+   * - ``quadrant.lef``
+     - quadrant abstract, signal pins on M4, M5 and M6, supply pins on M6,
+       M1 to M6 obstructed
+     - ``write_abstract_lef`` on the quadrant's final database
+     - r15v
+     - b0392f9
+   * - ``quadrant_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - quadrant timing view at SS, TT and FF, mode F1
+     - ``write_timing_model`` on the quadrant's final database with the
+       flow's own parasitics
+     - r15v
+     - b0392f9
+   * - ``javelin.lef``
+     - die abstract, signal pins on the edges, supply pins up to M9, M1 to
+       M9 obstructed
+     - ``write_abstract_lef`` on the top's final database, at hand-off
+     - r14
+     - 08879d3, written at d11fb3d
+   * - ``javelin_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - die timing view at SS, TT and FF, mode F1, with the quadrants by
+       their Liberty views
+     - ``write_timing_model`` on the top's final database with sign-off's
+       parasitics, at hand-off
+     - r14, on quadrant r10v
+     - 08879d3, written at d11fb3d
+   * - ``quadrant.v``, ``javelin.v``
+     - routed netlists without supplies, the top with ``quadrant`` and
+       ``fakeregfile_128x64`` as cells
+     - each level's final netlist
+     - r15v, r14
+     - b0392f9, 08879d3
+   * - ``quadrant_lvs.v``, ``javelin_lvs.v``
+     - netlists with supplies for LVS, without taps, fillers and decaps
+     - ``write_verilog -include_pwr_gnd`` on each final database
+     - r15v, r14
+     - b0392f9, 08879d3
+   * - ``quadrant_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - quadrant parasitics
+     - sign-off's extraction
+     - r15v
+     - b0392f9
+   * - ``javelin_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - top parasitics, quadrants excluded
+     - sign-off's extraction
+     - r14
+     - 08879d3
+   * - ``quadrant_f1.sdc``, ``_f2.sdc``, ``_shift.sdc``
+     - quadrant constraints of each mode
+     - the constraints of the checkout, with the sourced clock arrival
+       procedures in place
+     - none
+     - d11fb3d
+   * - ``javelin_f1.sdc``, ``_f2.sdc``, ``_shift.sdc``
+     - die constraints of each mode
+     - the constraints of the checkout, with the sourced clock arrival
+       procedures in place
+     - none
+     - d11fb3d
+   * - ``MANIFEST.txt``
+     - size, SHA-1 and source of every file, and the checkout's commit
+     - ``make handoff``
+     -
+     - d11fb3d, with local changes
+
+Each Liberty view was written in a session with only its own corner loaded. The
+session read the level's F1 constraints with ``set_driving_cell`` ignored. No
+input arc therefore carries a port driver, and you add your own. Because the
+views are written in F1, the top's views time ``cclk_b`` only as far as the
+mux's own flops. Time modes F2 and shift on the netlists with their SPEF and
+the mode's SDC. The quadrant's views carry the quadrant's clock tree in every
+arc, and its clock pins carry the tree's insertion as clock tree paths, so you
+must not add the quadrant's insertion again.
+
+The three SPEF files of a level are one extraction. Sign-off extracts once,
+because ASAP7 has one set of wire rules, and the three files are identical.
+Only the cells differ between corners.
+
+The platform ships one typical view of the SRAM (``fakeregfile_128x64.lib``,
+0.7 V and 25 C) and no layout of it. Both sign-off configurations list only
+that view, every corner reads it, and the constraints derate the SRAM's own
+delays by 10% early and late instead of the 5% that the cells get. Every
+top-level timing figure on a path through an SRAM, and the Liberty views of
+the top, are therefore estimates. The 32 SRAM cells in ``javelin.gds`` are
+empty, and you must merge the memory's own layout into them.
+
+The trial's top (run r14) predates the last RTL change (commit bbfc18f). Its
+quadrant instances have 64 command bits on each vault port, and it was built,
+merged and signed off with the quadrant of run r10v. It links with the
+quadrant views of run r10v and not with those of run r15v in the table, whose
+vault command ports carry bits 46:0. Read a top only with the quadrant views
+of the run that the top was built on.
+
+Netlist and abstracts in OpenROAD
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read the technology LEF, the cell LEFs of all three thresholds, the SRAM's
+LEF and the quadrant's abstract, and then the top's netlist:
+
+.. code-block:: tcl
+
+   set platform $env(FLOW_HOME)/platforms/asap7
+   set views build/handoff
+
+   read_lef $platform/lef/asap7_tech_1x_201209.lef
+   foreach vt {R L SL} {
+     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+   }
+   read_lef $platform/lef/fakeregfile_128x64.lef
+   read_lef $views/quadrant.lef
+   read_verilog $views/javelin.v
+   link_design javelin
+
+To place the whole block in your own floorplan, read the technology LEF and
+``javelin.lef`` alone. The die abstract is 338.256 x 507.330 um.
+
+Timing in OpenSTA
+~~~~~~~~~~~~~~~~~
+
+Read the Liberty files of one corner at a time, every threshold, then the
+SRAM's view and the quadrant's view of the same corner:
+
+.. code-block:: tcl
+
+   set platform $env(FLOW_HOME)/platforms/asap7
+   set views build/handoff
+
+   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*] {
+     read_liberty $lib
+   }
+   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+   read_liberty $views/quadrant_slow.lib
+
+   read_verilog $views/javelin.v
+   link_design javelin
+   read_spef $views/javelin_slow.spef
+
+   set clock_tree_built 1
+   read_sdc $views/javelin_f1.sdc
+   set_propagated_clock [all_clocks]
+   report_checks -path_delay min_max
+
+Set ``clock_tree_built`` before ``read_sdc``. The constraints place each port
+budget against the register whose clock arrival is nearest the mean, and they
+find that register only with the clocks propagated. Without the variable the
+budgets fall back to the ideal clock edge. Read the SPEF as it is, with the
+path divider left at its default. The quadrant alone reads the same way, with
+``quadrant.v``, ``quadrant_slow.spef`` and ``quadrant_f1.sdc``, and gives the
+sign-off's worst setup slack at f1/SS (+9.9 ps, run r15v). To time the die
+flat, read ``quadrant.v`` in place of the quadrant's Liberty view and read the
+quadrant's SPEF once for each copy with ``read_spef -path u_quadrant0`` and so
+on, as ``scripts/targets/flat_design.tcl`` does.
+
+Layout in KLayout
+~~~~~~~~~~~~~~~~~
+
+Open the GDS with the platform's technology and layer files:
+
+.. code-block:: sh
+
+   klayout -nn $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt \
+     -l $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp build/handoff/javelin.gds
+
+The hand-off's own stream check runs without a display. It fails unless the
+top cell is ``javelin`` and it places four non-empty copies of ``quadrant``:
+
+.. code-block:: sh
+
+   klayout -zz -r flow/handoff/gds.py -rd gds=build/handoff/javelin.gds \
+     -rd top=javelin -rd macros=quadrant:4
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - F1
+     - F2
+     - shift
+   * - CCLK_A
+     - ``cclk_a``
+     - 1.1111 ns, selected
+     - runs, not selected
+     - may run
+   * - CCLK_B
+     - ``cclk_b``
+     - runs, not selected
+     - 1.6667 ns, selected
+     - may run
+   * - CCLK, the core clock
+     - none, the output of the mux
+     - CCLK_A
+     - CCLK_B
+     - SCLK
+   * - LCLK0 to LCLK3
+     - ``lclk0`` to ``lclk3``
+     - 1.0 ns
+     - 2.0 ns
+     - replaced by SCLK in each quadrant
+   * - SCLK
+     - ``sclk``
+     - held low
+     - held low
+     - 10 ns
+
+``cclk_sel`` at 0 selects CCLK_A and at 1 selects CCLK_B. The glitch-free mux
+synchronizes it into each source's domain with two flops on the falling edge,
+stops the running source at its falling edge and then starts the other source
+at its own falling edge. A static mux on ``test_mode`` then puts SCLK on the
+core clock, and each quadrant puts ``sclk`` on its link clock tree in the same
+way. The link clocks are asynchronous to each other and to CCLK.
+
+Core clock path
+~~~~~~~~~~~~~~~
+
+``cclk_a``, ``cclk_b`` and ``sclk`` lie on the south edge under the trunk's
+centre line. Each core source reaches the mux through a chain of four SLVT
+inverters, at most 120 um apart, of which the segments over quadrants 0 and 1
+run on M7. The mux stands on the line of the quadrants' ``cclk`` pins, 4 um
+west of the keep-out, halfway between the pins of quadrants 1 and 2. From the
+mux a root inverter drives one inverter beside each quadrant's ``cclk`` pin,
+so every pin sees the same two stages. A second branch feeds a tree of the
+trunk's own down to 74 taps, below which the tree builder builds the band's
+local trees, and each SRAM's clock pins get a buffer that clocks them about one
+buffer ahead of the flops around them. The trunk is described in the
+Javelin-ARB specification, section Core clock trunk, and its budget in
+section Clock budget.
+
+The insertion below, in ps, is at SS, late, from the source pin with the
+constraints' driving cell. The latest routed top (run r14) still has the tree
+builder's clock and misses. The trunk (run r15g) has been measured after global
+routing only, and its figures are estimates. F2 takes a chain of the same
+stages from ``cclk_b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - from the source to
+     - budget or limit
+     - run r15g, global route (estimate)
+     - run r14, routed
+   * - the mux output (``cclk_a`` chain and both muxes)
+     - 200
+     - 166.1 (run r15)
+     -
+   * - the quadrants' ``cclk`` pins
+     - 285
+     - 326.0 to 342.7, after the balance, at the tree step
+     - 401.9 to 468.4, at the tree step
+   * - the latest register, from ``cclk_a``
+     - 590
+     - 541.3
+     - 826.2
+   * - the latest register, from ``cclk_b``
+     - 590
+     - 541.1
+     - 822.9
+   * - skew across the hierarchy
+     - 100
+     - 100.0
+     - 264.4
+   * - skew within one quadrant
+     - 80
+     - 67.2 (quadrant r15v)
+     - 51.1 (quadrant r10v)
+   * - SRAM clock pins ahead of the registers that drive them
+     - 40 to 60
+     - -12.7 to 74.9
+     -
+
+Inside the quadrant (run r15v, SS) the ``cclk`` pin reaches the registers in
+193.0 to 277.5 ps, which the timing view carries as its clock tree paths, and
+the latest register is at 276.8 ps with a skew of 67.2 ps. The vault port
+registers are clocked on average 246.1 ps after the ``cclk`` pin (188.6 ps at
+TT, 157.4 ps at FF), and none is more than 36.6 ps from that mean. The
+trunk's balance centres the quadrants' registers on the band's registers,
+to within +0.6 ps in run r15g at the tree step.
+
+Vault controllers
+~~~~~~~~~~~~~~~~~
+
+The vault port budgets count from CCLK at the block's registers, taken at the
+register whose arrival is nearest the mean of the top's registers. Clock your
+vault controllers so that their edge matches that mean arrival. In run r14 the
+mean was 708.0 ps after ``cclk_a`` at SS (525.1 ps at TT, 423.0 ps at FF) and
+704.7 ps after ``cclk_b`` at SS, and the registers on the top's own port paths
+lay up to 71.7 ps from it, against 55.6 ps allowed. No mean has yet been
+measured on the trunk of run r15g.
+
+Link clocks
+~~~~~~~~~~~
+
+Each ``lclk<n>`` passes a port buffer to its quadrant's ``lclk`` pin, where
+the quadrant's mux and the root of its link clock tree stand. The LCLK
+insertion is 223.6 ps with a skew of 25.7 ps inside the quadrant (run r15v,
+limit 350 ps and 80 ps), and from the die's pin 230.4 ps with a skew of
+36.0 ps (run r14 on quadrant r10v) and 225.8 ps at global route (run r15,
+estimate). The flit capture and ``link_ready`` registers sit on a short branch
+next to the west pins and are left out of the skew. The link ports are timed
+against ``lclk<n>`` at the pin, so you need no link clock insertion to meet
+them.
+
+Port timing
+-----------
+
+The figures are in ns. An input figure is the latest arrival after the
+reference edge, and an output figure is the latest time after it at which the
+output is valid. Every hold figure is 0.0 ns. The rules, and the formats of
+the words on these ports, are in the Javelin-ARB interface, sections Port
+timing, Host link, Vault controller and Register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 12 12 20
+
+   * - ports
+     - reference in F1 and F2
+     - F1
+     - F2
+     - shift
+   * - ``link<n>_flit``, ``link<n>_valid``, in
+     - rising edge of ``lclk<n>`` at the pin
+     - 0.400
+     - 0.800
+     - 5.000 after the falling edge of SCLK
+   * - ``link<n>_ready``, out
+     - rising edge of ``lclk<n>`` at the pin
+     - 0.550, which is 0.450 before the next edge
+     - 1.100, which is 0.900 before the next edge
+     - 5.000
+   * - ``vault<v>_cmd``, ``vault<v>_wdata``, out
+     - CCLK at the register nearest the mean
+     - 0.556 (50%)
+     - 0.833 (50%)
+     - 5.000
+   * - ``vault<v>_bank_closed``, in
+     - CCLK at the register nearest the mean
+     - 0.500 (45%)
+     - 0.750 (45%)
+     - 5.000
+   * - ``scan_in`` and ``scan_out`` of chains 0, 2, 4, 6 and 8
+     - CCLK at the register nearest the mean
+     - 0.556
+     - 0.833
+     - 5.000
+   * - ``scan_in`` and ``scan_out`` of chain 2n+1
+     - LCLK *n* at the register nearest the mean
+     - 0.500
+     - 1.000
+     - 5.000
+
+In shift every synchronous port is timed against SCLK at the register nearest
+its mean arrival. Bits 63:47 of every ``vault<v>_cmd`` are driven 0 at the top
+and never change.
+
+The register port is asynchronous to every clock and runs a four-phase
+handshake on ``reg_req`` and ``reg_ack``. The path from each of ``cclk_sel``,
+``core_rst_n``, ``link<n>_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``
+and ``reg_wdata`` to its first register, and from the registers of
+``reg_ack`` and ``reg_rdata`` to their pins, is at most 0.5 ns in every mode,
+without clock latency and without a hold check. ``test_mode`` and ``scan_en``
+are held at their mode's values.
+
+The constraints drive every input from a ``BUFx4_ASAP7_75t_R``, load every
+output with 10 fF, give every clock a setup uncertainty of 3% of its period
+and a hold uncertainty of 10 ps, and derate cells and nets by 5%. Replace the
+driver and load with your own.
+
+Reset and test mode
+-------------------
+
+Each reset is synchronized into its own domain and into the other, and the
+logic is reset synchronously, so the clocks that a reset involves must run
+while it is asserted. The core reset involves CCLK and all four link clocks.
+The reset of link *n* involves CCLK and ``lclk<n>``. Hold each reset low for
+at least 32 cycles of the slower of CCLK and LCLK in the running mode, alone
+or together with others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slower clock
+     - shortest reset
+   * - F1
+     - CCLK, 1.111 ns
+     - 35.6 ns
+   * - F2
+     - LCLK, 2.0 ns
+     - 64 ns
+   * - shift
+     - SCLK, 10 ns
+     - 320 ns
+
+Start-up
+~~~~~~~~
+
+#. Hold ``core_rst_n`` and every ``link<n>_rst_n`` low, ``test_mode``,
+   ``scan_en`` and ``sclk`` low, and ``cclk_sel`` at 0 for F1 or 1 for F2.
+#. Start ``cclk_a``, ``cclk_b`` and the four link clocks. Both core sources
+   must run, because the glitch-free mux has no reset and settles from its
+   running sources within a few cycles.
+#. Keep every reset low for at least the shortest reset above once all the
+   clocks run, and then release them.
+#. Wait for ``link<n>_ready``. A link takes flits once it has received the
+   class budgets, about five core cycles and four link cycles after the
+   resets rise. Every vault outputs the ``abort`` word within 10 core cycles
+   of ``core_rst_n`` rising. A register request that is already raised is
+   acknowledged no earlier than the third CCLK edge after the core logic
+   leaves reset.
+
+Switching between F1 and F2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Keep both core sources running and change ``cclk_sel``. Keep it unchanged for
+at least 15 ns afterwards. The core clock pauses and runs from the new source
+within eight cycles of the slower source, and the core logic pauses with it,
+so no reset is needed. The switch took at most 5.35 cycles of CCLK_B in run
+r15g (estimate) and 5.45 cycles in run r14, routed, at SS. Each quadrant's
+``cclk`` pin must see no pulse shorter than half the CCLK_A period
+(555.6 ps), which the top's netlist still misses (see below).
+
+The design has no way to change a link clock's period while the link runs,
+and no simulation has changed one. Hold the link's reset while its clock
+changes between 1.0 and 2.0 ns, and release it once the clock has run at its
+new period for the shortest reset.
+
+Scan shift
+~~~~~~~~~~
+
+#. With the clocks running, assert ``core_rst_n`` and every
+   ``link<n>_rst_n``, as the scan shift simulation does, and hold them for
+   the shortest reset.
+#. Raise ``test_mode`` while ``core_rst_n`` is low, which is the only time
+   that it may change.
+#. Run ``sclk`` at 10 ns and raise ``scan_en``. ``cclk_sel`` may take either
+   value, and the core and link sources may keep running.
+#. Shift through chains 0 to 8. Chains 2n and 2n+1 are quadrant *n*'s, on its
+   CCLK and LCLK trees, and chain 8 is the top's own. The ten flops of the
+   glitch-free mux are on no chain.
+#. To leave, lower ``scan_en``, stop ``sclk`` low, lower ``test_mode`` while
+   ``core_rst_n`` is still low, and then reset as at start-up for the shortest
+   reset of the new mode.
+
+Power
+-----
+
+The quadrant has M1 and M2 rails, M5 and M6 straps and its supply pins on M6.
+The top repeats the quadrant's grid in the band, adds M5 straps over the
+SRAMs, and lays M7, M8 and M9 over the whole die. The top's M7 straps cross
+the quadrants' M6 supply pins and join them by M6 to M7 vias, and its M8
+straps lie exactly over every M6 strap, the quadrants' included, so each
+crossing is a short M6 to M8 via stack. M8 and M9 carry only power. No strap
+and no bump lies over the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 12 12 36
+
+   * - layer
+     - direction
+     - level
+     - width (um)
+     - pitch (um)
+     - notes
+   * - M1, M2
+     - along the rows
+     - both
+     - 0.018
+     - 0.54
+     - rails on the cell rows
+   * - M5
+     - vertical
+     - both
+     - 0.12
+     - 5.4
+     - VDD and VSS 0.072 um apart
+   * - M5
+     - vertical
+     - top
+     - 0.12
+     - 2.16
+     - over each SRAM's M4 supply pins, within a 1 um halo
+   * - M6
+     - horizontal
+     - both
+     - 0.288
+     - 5.76
+     - VSS half a pitch above VDD, on one lattice at both levels
+   * - M7
+     - vertical
+     - top
+     - 0.288
+     - 23.04
+     - VSS half a pitch from VDD
+   * - M8
+     - horizontal
+     - top
+     - 1.6
+     - 5.76
+     - over the M6 straps
+   * - M9
+     - vertical
+     - top
+     - 1.6
+     - 15 for each rail
+     - VSS 7.5 um from VDD, two straps of each rail per bump pitch
+
+The block is fed from VDD and VSS bumps on M9. Each rail has a 30 um grid of
+12 um pads. The VDD grid starts at (15, 15) um and the VSS grid is moved by
+half a pitch in both directions, which keeps every VDD pad clear of every VSS
+pad. Each pad sits on the nearest M9 strap of its rail, and no pad is placed
+where no strap runs, which leaves out the keep-out. Runs r14 and r15 place
+167 VDD and 152 VSS bumps. ``flow/javelin/bumps.tcl`` writes them for
+sign-off, with three points along the strap under each pad, into
+``signoff/javelin.bumps.toml``.
+
+The static IR drop limit of 3% of the supply on each rail is shared out as
+0.7% for the quadrant and 2.3% for the top, because their drops add. Sign-off
+analyses the drop at 0.7 V on the bench's sustained workload in F1 at TT,
+with each SRAM counted at 3 mW (96 mW for the 32), as the limits ask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+     - result
+   * - quadrant
+     - 0.7%
+     - 0.298% (2.09 mV)
+     - 0.312% (2.18 mV)
+     - r15v
+     - met
+   * - top
+     - 2.3%
+     - 2.815% (19.7 mV)
+     - 2.719% (19 mV)
+     - r14
+     - missed
+   * - both together
+     - 3.0%
+     - 3.150%
+     - 3.037%
+     - r10v and r14
+     - missed
+
+The quadrant's worst point is a buffer of its CCLK tree. The top's worst
+points are at write-buffer SRAMs of links 0 and 2. The sum has not yet been
+taken with the quadrant of run r15v. Sign-off's power on the workload is
+17.0 mW for the quadrant (run r15v) and 345.2 mW at the top (run r14).
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - place (lower left corner) or size, in um
+   * - die
+     - 338.256 x 507.330 (171,607 um2), 1.5 times as tall as wide
+   * - quadrant outline
+     - 329.616 x 66.690 (21,982 um2)
+   * - quadrant 0
+     - x 4.320, y 4.032
+   * - quadrant 1
+     - x 4.320, y 78.912
+   * - quadrant 2
+     - x 4.320, y 360.726, mirrored about the x axis
+   * - quadrant 3
+     - x 4.320, y 435.606, mirrored about the x axis
+   * - channels between quadrants 0 and 1, and between 2 and 3
+     - 8.190 tall
+   * - band, which holds the top's cells
+     - y 145.602 to 360.726
+   * - keep-out for the TSV field, every layer
+     - x 169.128 to 281.880, y 177.120 to 329.400 (112.752 x 152.280,
+       10.0% of the die)
+   * - south corridor
+     - y 145.602 to 177.120 (31.518 tall)
+   * - north corridor
+     - y 329.400 to 360.726 (31.326 tall)
+   * - strip east of the keep-out, no cells
+     - x 281.880 to the east margin, y 177.120 to 329.400
+
+The floorplan script derives these from the quadrant's outline. The die is
+the quadrant plus margins of about 4 um west and east, snapped to 0.432 um,
+and 1.5 times as tall. The keep-out is a third of the die's width wide and a
+tenth of its area, with its centre a third of the width from the east edge
+(x 225.504) and halfway up the band. The write streams to the vault ports
+pass it through the two corridors. Quadrants 2 and 3 are mirrored so that
+every quadrant's band-facing edge looks toward the band, and quadrants 0 and
+3 reach the band over quadrants 1 and 2 on M7.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 48
+
+   * - edge
+     - ports
+     - layers
+     - place
+   * - west
+     - ``lclk<n>``, ``link<n>_flit``, ``link<n>_valid``, ``link<n>_ready``,
+       ``link<n>_rst_n``
+     - M4, M6
+     - level with quadrant *n*'s pins, whose clock, valid, reset and ready
+       lie in the middle of the flit bus
+   * - west
+     - ``scan_in`` and ``scan_out`` of chains 2n and 2n+1
+     - M4
+     - beside quadrant *n*'s band-facing edge, level with its scan pins
+   * - east
+     - ``vault<v>_cmd[46:0]``, ``vault<v>_wdata``, ``vault<v>_bank_closed``
+     - M4, M6
+     - level with the quadrant's pins, vaults 4n to 4n+3 at quadrant *n*, a
+       quarter of its height each, from south to north in quadrants 0 and 1
+       and from north to south in quadrants 2 and 3
+   * - east
+     - ``vault<v>_cmd[63:47]``, driven 0 at the top
+     - M4, M6
+     - vaults 0 to 7 at y 146.602 to 176.120 beside the south corridor,
+       vaults 8 to 15 at y 330.400 to 359.726 beside the north corridor
+   * - south
+     - ``cclk_sel``, ``test_mode``, ``core_rst_n``
+     - M7
+     - x 6.765 to 33.826
+   * - south
+     - ``scan_en``, ``scan_in[8]``, ``scan_out[8]``
+     - M7
+     - x 37.208 to 67.651
+   * - south
+     - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rdata``
+     - M7
+     - x 71.034 to 148.833
+   * - south
+     - ``cclk_a``, ``cclk_b``, ``sclk``
+     - M7
+     - x 157.289 to 165.745, under the trunk's centre line (``cclk_a`` at
+       158.74 and ``cclk_b`` at 161.55 in run r15)
+
+The south places are those of the pin script from run r15 on. The trial's top
+(run r14) has its 92 south ports between x 9.6 and 161.9 um with the clock
+pins at the west end, and its command bits 63:47 level with the quadrant pins
+that carried them then.
+
+The quadrant routes signals on M2 to M6 and obstructs M1 to M6 over its
+outline. The top routes on M2 to M7, and over the quadrants only on M7. M8 and
+M9 carry only power. The die abstract obstructs M1 to M9 over the whole die,
+so you route nothing over the block and meet its signal pins at the edges.
+
+What is not checked or rests on estimates
+-----------------------------------------
+
+The misses of the top are listed with their figures in ``signoff/pending``.
+The ones that concern you are these:
+
+- **The top is not signed off.** Run r14 gives SIGNOFF FAIL with 19 checks
+  passed. The misses that commit bbfc18f and later sign-off entries remove
+  (the constant command bits, the constant read-data bits and the mux
+  enables' crossing entry) stay listed until a routed top is signed off
+  again.
+- **The new clock trunk is not routed.** Run r15g is placed, clocked and
+  routed globally on quadrant r15v, and every figure of it on this page is a
+  global-route or tree-step estimate. Its skew across the hierarchy sits at
+  exactly the 100 ps limit, and whether it holds on routed parasitics is open.
+- **CCLK insertion and skew of the routed top.** Run r14 misses both
+  (826.2 ps against 590 ps, 264.4 ps against 100 ps).
+- **Clock switch pulse.** The steady high pulse at the quadrants' ``cclk``
+  pins is 546.9 ps at SS and 541.4 ps at FF at global route (run r15g), and
+  the low pulse 541.0 ps at SS and 537.0 ps at FF routed (run r14), against
+  555.6 ps. The switch itself completes in time. On RTL the shortest pulse is
+  555.556 ps.
+- **Flat timing across the hierarchy.** Routed (run r14 with quadrant r10v),
+  setup at f1/SS is -328.3 ps on 2,924 endpoints, hold at FF -31.5 ps in F1
+  and F2 and -50.5 ps in shift. At global route (run r15g with quadrant
+  r15v, estimate), setup at f1/SS is -73.5 ps on 211 endpoints, and hold at FF
+  is -2.6 ps in F1, -5.0 ps in F2 and -13.5 ps in shift. F2 and shift meet
+  setup.
+- **The top's own sign-off timing (run r14).** Setup at f1/SS is -287.0 ps on
+  774 endpoints, output setup -26.0 ps at the scan outputs, hold -28.3 ps at
+  FF on 239 endpoints, and in shift the link inputs miss setup by 5.28 ns and
+  the scan outputs miss hold by 234.8 ps. These figures rest on the
+  quadrant's Liberty view and the SRAM's typical view and are estimates.
+- **Slew and clock slew at the top (run r14).** 159 pins exceed 320 ps at SS,
+  worst 673.6 ps on the write path's long wires, 74 register clock pins
+  exceed 60 ps at TT (156.5 ps, the crossbar relays), and the ``sclk`` port
+  meets logic without a buffer.
+- **IR drop at the top.** 2.815% against the top's 2.3%, at the write-buffer
+  SRAMs, and 3.150% for both levels together (runs r14 and r10v).
+- **Routing and abstracts (run r14).** Three M2 spacing violations to the
+  quadrant's obstructions remain at x = 169.1 um, and the top was routed with
+  the quadrant LEF of run r10 but signed off with that of run r10v, which
+  differs in 12 obstruction layers.
+- **SRAM model.** Every figure that rests on ``fakeregfile_128x64`` is an
+  estimate, because its only view is typical. The SRAM clock pins run
+  -12.7 to 74.9 ps ahead of the registers that drive them in run r15g
+  (estimate), outside the planned 40 to 60 ps.
+- **Capture in test mode.** The constraints time F1, F2 and shift. No mode
+  times a capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0.
+- **Link clock changes.** Only the core clock switch is simulated.
+- **Timing views.** The Liberty views time F1 only, and the quadrant's views
+  rest on the flow's own extraction, not on sign-off's.

@@ -115,7 +115,16 @@ First review
        on VSS (sign-off of run r14), over its 2.3% share, worst at the
        write-buffer SRAMs; the sum check gives 3.150% and 3.037% against
        3%, a listed miss. The top's sources are
-       12 um bump pads, three points each on the M9 strap below them.
+       12 um bump pads, three points each on the M9 strap below them. The
+       drop sat in the via stacks under the SRAMs (four V6 cuts at each
+       crossing of the 23 um M7 lattice) and on the quadrants' M6 straps
+       at their centre line, where sign-off counts each quadrant's current
+       and the nearest VSS M7 strap was 11.5 um away. M7 straps over the
+       SRAMs at 5.76 um and M7 straps in VDD and VSS pairs with one pair on
+       that line took the drop from 2.86% and 2.70% to 1.11% and 1.75%,
+       solved on run r15's placement with run r14's sign-off power
+       (experiments p0 to p2). The grid is in the flow for the next top run;
+       no routed top has it yet.
    * - R10
      - The named storage alone is about 7,900 scan flops, so the quadrant
        needs about 5,000 um2 of cells, and the band's west part was 84% full

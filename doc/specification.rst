@@ -807,7 +807,7 @@ Floorplan
 The quadrants are horizontal stripes across the die, 0 and 1 south of the
 band and 2 and 3 north of it, with 2 and 3 mirrored about the x axis so that
 every quadrant's band-facing edge looks toward the band. The figures below are
-those that the top's floorplan script writes (run r3).
+those that the top's floorplan script writes (run r15, the die frozen at RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -821,11 +821,11 @@ those that the top's floorplan script writes (run r3).
    * - band
      - y 145.60 to 360.73
    * - keep-out, every layer
-     - x 168.70 to 281.18, y 177.39 to 329.13 (10.0% of the die)
+     - x 169.13 to 281.88, y 177.12 to 329.40 (10.0% of the die)
    * - corridors south and north of the keep-out
-     - 31.8 and 31.6 tall
+     - 31.5 and 31.3 tall
    * - strip east of the keep-out, no cells
-     - x 281.18 to the core's east edge, y 177.39 to 329.13
+     - x 281.88 to the core's east edge, y 177.12 to 329.40
 
 The band's west part holds the 32 SRAMs in four rows, links 0 to 3 from south
 to north, with the crossbar, the write path, the throttle and the register

@@ -90,6 +90,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
 
+# Detailed routing
+# Run r14's router spent 80 of its 209 minutes in iterations 18 to 64,
+# which took it from 5 violations to 3, so the top stops at 24
+export DETAILED_ROUTE_END_ITERATION = 24
+
 # Reports
 export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -29,8 +29,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$half - 0.288}]
 
 # M8 straps lie over every M6 strap, the quadrants' included, and narrow M7
 # straps cross both so that each crossing is a short M6 to M8 via stack
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing [expr {$::m7_pitch / 2 - 0.288}] \
-  -pitch $::m7_pitch -offset [expr {$::m7_pitch / 4}] -starts_with POWER
+# The M7 straps come in pairs, VSS beside VDD, with one pair over the
+# quadrants' centre line. Sign-off counts each quadrant's current there, and
+# with the VSS strap 11.5 um away the quadrants' M6 straps took VSS to 2.63%
+# (1.75% with pairs, on run r15's placement with run r14's power).
+set quadrant_centre [expr {[lindex [dict get $geometry places] 0 0] + [lindex [dict get $geometry quadrant] 0] / 2}]
+set m7_offset [expr {fmod($quadrant_centre - $::strap_pitch / 4 - $core_left, $::m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing [expr {$half - 0.288}] \
+  -pitch $::m7_pitch -offset $m7_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $::m8_width -spacing [expr {$half - $::m8_width}] \
   -pitch $::strap_pitch -offset $lattice -starts_with POWER
 
@@ -56,3 +62,12 @@ define_pdn_grid -name srams -macro -cells $::sram_master -voltage_domains CORE \
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# M7 straps over the SRAMs at the M6 pitch. The core's M7 straps cross the
+# M6 straps only every 23 um, with four cuts a crossing, and at the SRAMs
+# that via stack carried most of the drop. With run r14's sign-off power on
+# run r15's placement, VDD dropped 2.86%, and 1.11% with these straps.
+add_pdn_stripe -grid srams -layer M7 -width 0.288 -spacing [expr {$::strap_pitch / 2 - 0.288}] \
+  -pitch $::strap_pitch -offset [expr {$::strap_pitch / 4}] -starts_with POWER
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid srams -layers {M7 M8}

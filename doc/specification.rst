@@ -1233,5 +1233,16 @@ cycle of the pop, and ``desc_in_valid``, which the top drives from its lane and
 credit registers through one gate. ``wflit_out_take`` is registered and the free
 list shows its next head one cycle after a take.
 
+The quadrant's constraints give its band-facing inputs a minimum input delay
+of 0 against the mean CCLK arrival at its registers. The top's launch sets
+that figure. At FF the top's registers switch their outputs no earlier than
+6.6 ps before the quadrants' mean (7.7 ps after it for all but 1% of them),
+counting their clock arrival and clock-to-output but no wire, and the data
+reaches the quadrants' input pins 16.8 ps after the mean at the earliest,
+through the top's wires and hold buffers (run r15g at global route, on
+quadrant r15v). A minimum input delay of 0 therefore holds to within 7 ps,
+and the quadrant's flow covers that by repairing hold 20 ps harder on every
+CCLK input.
+
 The top has nine scan chains: chains 2q and 2q+1 are quadrant *q*'s, chain 8
 is the top's own.

@@ -1,7 +1,7 @@
 Quadrant run r15 and the top's clock trunk (experiments x1 to x6, r15a to r15f, run r15)
 ========================================================================================
 
-This record covers the first round of issue "Closure": the RTL change for the
+This record covers the first round of closure work: the RTL change for the
 reserved command bits, the quadrant's run r15 with its clock pin at half its
 width and a hold margin on every CCLK input, and the top's new clock trunk
 (``flow/javelin/clock_trunk.tcl``), built up in experiments on the placement

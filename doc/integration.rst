@@ -577,8 +577,11 @@ sign-off, with three points along the strap under each pad, into
 
 The static IR drop limit of 3% of the supply on each rail is shared out as
 0.7% for the quadrant and 2.3% for the top, because their drops add. Sign-off
-analyses the drop at 0.7 V on the bench's sustained workload in F1 at TT,
-with each SRAM counted at 3 mW (96 mW for the 32), as the limits ask.
+analyses the drop at 0.7 V on the bench's sustained workload in F1 at TT.
+It counts each SRAM at the power that its Liberty view gives on the
+workload plus the 3 mW that the locked limits add (7.98 mW an SRAM in run
+r14), where the requirements count each SRAM at 3 mW, so the top's figures
+below are high by that difference.
 
 .. list-table::
    :header-rows: 1

@@ -43,6 +43,12 @@ set ::trunk_outer_tap_weight 180
 set ::trunk_band_levels [expr {[info exists ::env(TRUNK_BAND_LEVELS)] ? $::env(TRUNK_BAND_LEVELS) : 3}]
 set ::trunk_inverter INVx8_ASAP7_75t_SL
 set ::trunk_root_inverter INVx13_ASAP7_75t_SL
+# RVT at the quadrant pins. After the long leg from the branch's root, an
+# SLVT pin stage rose later than it fell and cut the high pulse at the pin by
+# up to 9.4 ps at SS and 15.0 ps at FF (run r15g at global route). With RVT
+# the shortest pulse is 550.8 ps at SS and 548.7 ps at FF (run r16).
+# Every threshold moves SS about twice as far as FF, so none zeroes both.
+set ::trunk_pin_inverter INVx8_ASAP7_75t_R
 # The source chains' stages before the tree, swapped to trunk_inverter after it
 set ::trunk_source_buffer BUFx8_ASAP7_75t_SL
 set ::trunk_port_buffer BUFx4_ASAP7_75t_SL
@@ -614,7 +620,7 @@ proc trunk_quadrant_branch {} {
     } else {
       set y [expr {($lo + $hi) / 2}]
     }
-    set pin_stage [trunk_cell $::trunk_inverter qclk_$name [trunk_output $root] [um $px] $y]
+    set pin_stage [trunk_cell $::trunk_pin_inverter qclk_$name [trunk_output $root] [um $px] $y]
     $iterm connect [trunk_output $pin_stage]
     puts [format "trunk: %s/cclk from qclk_%s at (%.2f, %.2f)" $name $name [um $px] $y]
   }

@@ -92,6 +92,8 @@ module clock_switch_netlist_tb;
   // Steady figures are kept per mode (index 2k for F1, 2k+1 for F2).
   reg measuring = 1'b0;
   reg switching = 1'b0;
+  reg tracing = 1'b0;
+  realtime trace_start = 0.0;
   reg collecting = 1'b0;
   realtime last_edge [PINS];
   realtime shortest_high [PINS];
@@ -135,6 +137,9 @@ module clock_switch_netlist_tb;
     always @(pin_clock[k]) begin
       now = $realtime;
       mode = cclk_sel;
+      if (tracing && k < QUADRANT_PINS) begin
+        $display("trace: %9.1f ps %s %b", now - trace_start, pin_name(k), pin_clock[k]);
+      end
       if (measuring) begin
         if (pin_clock[k] !== 1'b0 && pin_clock[k] !== 1'b1) begin
           unknown[k] = unknown[k] + 1;
@@ -260,8 +265,17 @@ module clock_switch_netlist_tb;
       start_collecting;
       switching = 1'b1;
       start = $realtime;
+
+      // Trace the quadrant pins through the first round trip
+      if (switch_number < 2) begin
+        trace_start = start;
+        tracing = 1'b1;
+        $display("trace: %9.1f ps cclk_sel %b, switch %0d to %0s", 0.0, select, switch_number + 1, name);
+      end
       cclk_sel = select;
-      #(10 * SLOW);
+      #(6 * SLOW);
+      tracing = 1'b0;
+      #(4 * SLOW);
       switching = 1'b0;
       #(10 * SLOW);
       collecting = 1'b0;

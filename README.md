@@ -14,37 +14,7 @@ The picture is the routed top of run r14, streamed to GDS, from the run
 record "Quadrant ECO r10v and top run r14: both levels to GDS and whole
 sign-off" in `runs/`.
 
-## Status
-
-The design is **not signed off**: the quadrant is, the top is not. RTL freeze
-is declared at commit cd0a8fe, with the quadrant's outline (329.616 x 66.690
-um; die 338.256 x 507.330 um, 171,607 um2), as the specification's sections
-"Outline at RTL freeze" and "RTL freeze" state. One RTL change followed as an
-ECO, with its reason from the top's sign-off: commit bbfc18f, the reserved
-vault command bits driven at the top.
-
-Where things stand (commit of this README; the run record "Quadrant run r15
-and the top's clock trunk" in `runs/` has the detail):
-
-- The quadrant (run r15 on the RTL of commit bbfc18f, closing ECO r15v by
-  threshold swaps) is routed to GDS and has had a whole `signoff run` in
-  `f1`, `f2` and `shift`: **SIGNOFF PASS**, 27 checks passed (the second
-  whole run, after the first failed only on a pending row that the run made
-  stale, since removed). Its setup slack is
-  +9.9 ps and its hold slack +2.6 ps in every mode (hold in shift at FF
-  missed by 5.0 ps in run r10v and is now met in the flow).
-- The top's newest run (r15g, on quadrant r15v) has a clock trunk of the
-  project's own (`flow/javelin/clock_trunk.tcl`) and is placed, clocked
-  and globally routed, not yet detail-routed or signed off. At global route
-  its clock targets pass: CCLK insertion 541.3 ps against 590 ps and skew
-  across the hierarchy 100.0 ps against 100 ps (826.2 ps and 264.4 ps in run
-  r14); flat setup at f1/SS is -73.5 ps and flat hold at FF -13.5 ps at worst
-  (shift), against -328.3 ps and -50.5 ps in run r14. These are global-route estimates.
-- The latest top that is routed and signed off is still run r14 (SIGNOFF
-  FAIL, 19 checks passed); its misses are in `signoff/pending`. Those that
-  the RTL change and the sign-off entries of this round remove (the constant
-  vault command bits, the read-data bits, the mux enables' crossing entry)
-  stay listed until a routed top is signed off again.
+## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -77,6 +47,38 @@ and the top's clock trunk" in `runs/` has the detail):
 | CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | 541.3 ps from cclk_a, 541.1 ps from cclk_b, skew 100.0 ps at global route (run r15g with r15v); routed: **826.2 ps**, **264.4 ps** (run r14) | `scripts/targets/clock_targets.tcl`, runs r15g and r14 |
 | static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.298% VDD, 0.312% VSS (run r15v); top **2.815%** (run r14); sum **3.150%** with run r10v's quadrant, not yet run with r15v's | sign-off ir, `scripts/targets/ir_sum.py`, runs r15v, r14 and r10v |
 | sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r15v), top SIGNOFF FAIL (run r14, 19 passed) | runs r15v and r14 |
+
+## Status
+
+The design is **not signed off**: the quadrant is, the top is not. RTL freeze
+is declared at commit cd0a8fe, with the quadrant's outline (329.616 x 66.690
+um; die 338.256 x 507.330 um, 171,607 um2), as the specification's sections
+"Outline at RTL freeze" and "RTL freeze" state. One RTL change followed as an
+ECO, with its reason from the top's sign-off: commit bbfc18f, the reserved
+vault command bits driven at the top.
+
+Where things stand (commit of this README; the run record "Quadrant run r15
+and the top's clock trunk" in `runs/` has the detail):
+
+- The quadrant (run r15 on the RTL of commit bbfc18f, closing ECO r15v by
+  threshold swaps) is routed to GDS and has had a whole `signoff run` in
+  `f1`, `f2` and `shift`: **SIGNOFF PASS**, 27 checks passed (the second
+  whole run, after the first failed only on a pending row that the run made
+  stale, since removed). Its setup slack is
+  +9.9 ps and its hold slack +2.6 ps in every mode (hold in shift at FF
+  missed by 5.0 ps in run r10v and is now met in the flow).
+- The top's newest run (r15g, on quadrant r15v) has a clock trunk of the
+  project's own (`flow/javelin/clock_trunk.tcl`) and is placed, clocked
+  and globally routed, not yet detail-routed or signed off. At global route
+  its clock targets pass: CCLK insertion 541.3 ps against 590 ps and skew
+  across the hierarchy 100.0 ps against 100 ps (826.2 ps and 264.4 ps in run
+  r14); flat setup at f1/SS is -73.5 ps and flat hold at FF -13.5 ps at worst
+  (shift), against -328.3 ps and -50.5 ps in run r14. These are global-route estimates.
+- The latest top that is routed and signed off is still run r14 (SIGNOFF
+  FAIL, 19 checks passed); its misses are in `signoff/pending`. Those that
+  the RTL change and the sign-off entries of this round remove (the constant
+  vault command bits, the read-data bits, the mux enables' crossing entry)
+  stay listed until a routed top is signed off again.
 
 What is open, in order: detailed routing of the top with the new trunk
 (run r15g) and its whole sign-off on quadrant r15v, which will show whether

@@ -322,6 +322,18 @@ tree and global-route parasitics. They are not sign-off figures.
      - 0 (901 s, 5 threads)
      - not reached
      - as r14
+   * - r16
+     - javelin
+     - as r15; grid and RVT pin inverters of this round
+     - global route (floorplan f16 on; all on r15v's routed views)
+     - 6,350 hold buffers
+     - not measured
+     - after the tree -95.9 (flow)
+     - see the record
+     - +8.1 ps after repair (flow)
+     - 0 (1,031 s, 3 threads)
+     - not reached
+     - as r14
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
@@ -331,4 +343,7 @@ sign-off, top global routing" (runs r6 to r9), "Quadrant run r10 and top
 runs r10 to r13" (runs r10 to r14), "Quadrant ECO r10v and top run r14:
 both levels to GDS and whole sign-off" (runs r10v and r14) and "Quadrant run
 r15 and the top's clock trunk (experiments x1 to x6, r15a to r15f, run r15)"
-(runs r15, r15v, r15 and r15g of the top, and the tree experiments).
+(runs r15, r15v, r15 and r15g of the top, and the tree experiments) and "Top
+grid, pin stage and shift constraints (experiments p0 to p2, runs r15g
+routing and r16)" (run r16, the grid experiments and the detailed routing of
+run r15g).

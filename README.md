@@ -28,7 +28,7 @@ sign-off" in `runs/`.
 | bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r10v and r14 |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit d912274 |
-| clock switch on the top netlist, steady pulse | 555.6 ps | high pulse **546.9 ps** SS, **541.4 ps** FF at global route (run r15g, attempt 2 of 3); low pulse 541.0 ps SS, 537.0 ps FF routed (run r14, attempt 1); switches 5.35 cycles | `tests/clock_switch/netlist.sh`, runs r15g and r14 |
+| clock switch on the top netlist, steady pulse | 555.6 ps | listed miss after three attempts: **550.8 ps** SS, **548.7 ps** FF at global route (run r16, RVT pin inverters, commit b6c5420); 546.9 and 541.4 ps (run r15g, global route); 541.0 and 537.0 ps routed (run r14); switches within 5.53 cycles | `tests/clock_switch/netlist.sh`, runs r16, r15g and r14 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
 | scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r15v); top, all nine chains (chain 8 at 11,484, run r14) | `tests/scan_shift/run.sh`, runs r15v and r14 |
 | four-state reset | no unknown control output | pass on RTL and both synthesized netlists | `tests/four_state/run.sh`, run r10 quadrant and r13 top netlists |
@@ -44,8 +44,8 @@ sign-off" in `runs/`.
 | top slew | 320 ps | **673.6 ps** at 159 pins (SS) | top sign-off, run r14 |
 | quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 276.8 ps, 67.2 ps | `scripts/targets/clock_targets.tcl`, run r15v routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 223.6 ps, 25.7 ps | same |
-| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | 541.3 ps from cclk_a, 541.1 ps from cclk_b, skew 100.0 ps at global route (run r15g with r15v); routed: **826.2 ps**, **264.4 ps** (run r14) | `scripts/targets/clock_targets.tcl`, runs r15g and r14 |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.298% VDD, 0.312% VSS (run r15v); top **2.815%** (run r14); sum **3.150%** with run r10v's quadrant, not yet run with r15v's | sign-off ir, `scripts/targets/ir_sum.py`, runs r15v, r14 and r10v |
+| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | at global route: 541.3 ps from cclk_a, 541.1 ps from cclk_b, skew 100.0 ps (run r15g with r15v); 560.8 ps, skew **118.6 ps** (run r16); routed: **826.2 ps**, **264.4 ps** (run r14) | `scripts/targets/clock_targets.tcl`, runs r15g, r16 and r14 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.298% VDD, 0.312% VSS (run r15v); top **2.815%** (run r14), 1.111% VDD and 1.755% VSS with the new grid on run r15's placement (experiment p2, sign-off's analysis, not a sign-off run); sum **3.150%** with run r10v's quadrant; each SRAM at 7.98 mW as the locked limits count it | sign-off ir, `scripts/targets/ir_sum.py`, runs r15v, r14 and r10v, experiment p2 |
 | sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r15v), top SIGNOFF FAIL (run r14, 19 passed) | runs r15v and r14 |
 
 ## Status
@@ -57,41 +57,53 @@ um; die 338.256 x 507.330 um, 171,607 um2), as the specification's sections
 ECO, with its reason from the top's sign-off: commit bbfc18f, the reserved
 vault command bits driven at the top.
 
-Where things stand (commit of this README; the run record "Quadrant run r15
-and the top's clock trunk" in `runs/` has the detail):
+Where things stand (commit of this README; the run records "Quadrant run r15
+and the top's clock trunk" and "Top grid, pin stage and shift constraints" in
+`runs/` have the detail):
 
 - The quadrant (run r15 on the RTL of commit bbfc18f, closing ECO r15v by
   threshold swaps) is routed to GDS and has had a whole `signoff run` in
-  `f1`, `f2` and `shift`: **SIGNOFF PASS**, 27 checks passed (the second
-  whole run, after the first failed only on a pending row that the run made
-  stale, since removed). Its setup slack is
-  +9.9 ps and its hold slack +2.6 ps in every mode (hold in shift at FF
-  missed by 5.0 ps in run r10v and is now met in the flow).
-- The top's newest run (r15g, on quadrant r15v) has a clock trunk of the
-  project's own (`flow/javelin/clock_trunk.tcl`) and is placed, clocked
-  and globally routed, not yet detail-routed or signed off. At global route
-  its clock targets pass: CCLK insertion 541.3 ps against 590 ps and skew
-  across the hierarchy 100.0 ps against 100 ps (826.2 ps and 264.4 ps in run
-  r14); flat setup at f1/SS is -73.5 ps and flat hold at FF -13.5 ps at worst
-  (shift), against -328.3 ps and -50.5 ps in run r14. These are global-route estimates.
+  `f1`, `f2` and `shift`: **SIGNOFF PASS**, 27 checks passed. Its setup slack
+  is +9.9 ps and its hold slack +2.6 ps in every mode.
+- The top's trunk (`flow/javelin/clock_trunk.tcl`) has been measured only at
+  global route. In run r15g its clock targets pass with no margin (CCLK
+  insertion 541.3 ps against 590 ps, skew across the hierarchy 100.0 ps
+  against 100 ps); in run r16, with this round's grid and pin stage, the
+  insertion is 560.8 ps and the skew 118.6 ps, a miss set by the band's tap
+  outliers. Run r15g's detailed routing converges too slowly to finish in
+  this round (682 violations after 10 iterations at 12 threads).
 - The latest top that is routed and signed off is still run r14 (SIGNOFF
-  FAIL, 19 checks passed); its misses are in `signoff/pending`. Those that
-  the RTL change and the sign-off entries of this round remove (the constant
-  vault command bits, the read-data bits, the mux enables' crossing entry)
-  stay listed until a routed top is signed off again.
+  FAIL, 19 checks passed). Its misses that later changes remove (the
+  constant vault command bits, the read-data bits, the mux enables'
+  crossing entry, the sclk port buffer, the quadrant's LEF, the quadrant's
+  level) are no longer in `signoff/pending`, since the early check of the top
+  on the new RTL passes and a stale row would fail the next run; its other
+  misses stay listed.
+- The top's grid now carries M7 straps over the SRAMs and M7 straps in
+  pairs, which took the drop from 2.86% to 1.11% (VDD) and from 2.70% to
+  1.75% (VSS) on run r15's placement with run r14's power. Sign-off counts
+  each SRAM at 7.98 mW (its Liberty power plus the 3 mW that the locked
+  limits add) where the requirements count 3 mW; that locked item misstates
+  the requirement and is listed.
+- The clock-switch pulse at the quadrant pins is a listed miss after three
+  attempts: best 548.7 ps at FF (run r16, global route) against 555.6 ps.
+  The bound equals half the source period, so only a tree without any
+  rise-to-fall difference meets it.
+- In shift, the top's link clocks now have the scan clock's waveform, which
+  removes run r14's -5.28 ns on the link inputs (+70.9 ps on run r14's
+  database); `scan_out` output hold in shift stays open (-200.8 ps at SS).
 
-What is open, in order: detailed routing of the top with the new trunk
-(run r15g) and its whole sign-off on quadrant r15v, which will show whether
-the clock targets, met at global route with no margin on the skew, hold on
-routed parasitics; the pulse at the quadrant pins (546.9 ps at SS, 541.4 ps
-at FF at global route: the pin inverters after the long legs distort it, and
-the third attempt is to repeat those legs); flat setup in f1 (-73.5 ps at
-global route) and flat hold at FF (-13.5 ps in shift); the top's slew on the
-write path's long wires and its IR drop at the write-buffer SRAMs; the 3 M2
-spacing violations of run r14; and the run time of `make signoff`, whose two
-detailed routings (4,393 s and 29.6 GB for the quadrant at 8 threads,
-12,530 s and 29.9 GB for the top of run r14 at 12) cannot share the
-machine's 48 GB.
+What is open, in order: a routed top on the trunk and its whole sign-off,
+after relieving the two places where run r15g's router stalled (the
+keep-out's south-west corner and the trunk's taps in the channel between
+the SRAM halves) and capping the band's tap outliers; flat setup in f1
+(-73.5 ps in run r15g at global route) and flat hold at FF; `scan_out`
+output hold in shift; the top's slew on the write path's long wires; the
+top's IR drop on a routed top with the new grid; the run time of
+`make signoff`, whose two detailed routings (4,393 s and 29.6 GB for the
+quadrant at 8 threads, 12,530 s and 29.9 GB for the top of run r14 at 12,
+and over 2 hours for 10 iterations in run r15g) cannot share the machine's
+48 GB; and the release (hand-off from a clean `make signoff`, tag v1.0).
 
 ## Using the repository
 

@@ -313,7 +313,7 @@ tree and global-route parasitics. They are not sign-off figures.
    * - r15g
      - javelin
      - as r15; clock trunk of 8e274ae (target fixed)
-     - global route
+     - global route; detailed routing stopped after 13 of 24 iterations (481 violations, 4 h 39 min at 12 threads)
      - 6,770 hold buffers
      - not measured
      - after the tree -108.9 (flow)

@@ -270,9 +270,12 @@ Detailed routing of run r15g
 Run r15g's detailed routing on quadrant r15v's views (12 threads, stopped at
 24 iterations by the flow's new setting) converges far more slowly than run
 r14's: 44,661 violations after the first pass (37,865 in r14), then 11,267,
-9,633, 2,808, 1,661, 1,292, 1,108, 1,022, 845, 750 and 682 after iteration
-10 (r14: 90 after iteration 6), at 10 to 12 minutes an iteration. Two places
-hold a third of what is left after iteration 10:
+9,633, 2,808, 1,661, 1,292, 1,108, 1,022, 845, 750, 682, 520, 501 and 481
+after iteration 13 (r14: 90 after iteration 6), at 10 to 12 minutes an
+iteration. At that rate the 24 iterations would have ended about three hours
+later, so the run was stopped after iteration 13, 4 h 39 min in, with no
+routed database. Run r15g is therefore not signed off. Two places hold a
+third of what was left after iteration 10:
 
 - 135 at the keep-out's south-west corner (x 160 to 170 um, y 170 to
   180 um), shorts and end-of-line keep-outs on M2 to M4 between throttle and

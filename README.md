@@ -70,8 +70,8 @@ and the top's clock trunk" and "Top grid, pin stage and shift constraints" in
   insertion 541.3 ps against 590 ps, skew across the hierarchy 100.0 ps
   against 100 ps); in run r16, with this round's grid and pin stage, the
   insertion is 560.8 ps and the skew 118.6 ps, a miss set by the band's tap
-  outliers. Run r15g's detailed routing converges too slowly to finish in
-  this round (682 violations after 10 iterations at 12 threads).
+  outliers. Run r15g's detailed routing converged too slowly and was
+  stopped after 13 iterations (481 violations, 4 h 39 min at 12 threads).
 - The latest top that is routed and signed off is still run r14 (SIGNOFF
   FAIL, 19 checks passed). Its misses that later changes remove (the
   constant vault command bits, the read-data bits, the mux enables'
@@ -102,7 +102,7 @@ output hold in shift; the top's slew on the write path's long wires; the
 top's IR drop on a routed top with the new grid; the run time of
 `make signoff`, whose two detailed routings (4,393 s and 29.6 GB for the
 quadrant at 8 threads, 12,530 s and 29.9 GB for the top of run r14 at 12,
-and over 2 hours for 10 iterations in run r15g) cannot share the machine's
+and 4 h 39 min for 13 of 24 iterations in run r15g) cannot share the machine's
 48 GB; and the release (hand-off from a clean `make signoff`, tag v1.0).
 
 ## Using the repository

@@ -13,17 +13,14 @@ create_clock -name CCLK_B -period 1666.7 [get_ports cclk_b]
 set_clock_uncertainty -setup 50.0 [get_clocks CCLK_B]
 set_clock_uncertainty -hold 10.0 [get_clocks CCLK_B]
 
-# Link clock pins, with the scan clock's waveform
+# Link clock pins
 # In shift each quadrant's link clock mux puts sclk on its LCLK tree, and the
-# quadrant's timing view knows that tree only from its lclk pin. Run r14 timed
-# the link inputs against running 1 ns link clocks there and read -5.28 ns on
-# 1,032 endpoints that no link clock reaches in shift. Flat timing, which sees
-# the muxes, is the exact check of these paths.
-foreach link {0 1 2 3} {
-  create_clock -name LCLK$link -period 10000.0 [get_ports lclk$link]
-  set_clock_uncertainty -setup 300.0 [get_clocks LCLK$link]
-  set_clock_uncertainty -hold 10.0 [get_clocks LCLK$link]
-}
+# quadrant's timing view knows that tree only from its lclk pin. Run r14 ran
+# 1 ns link clocks there and read -5.28 ns on the 1,032 link inputs, which no
+# link clock reaches in shift, so the lclk pins are held low here, as the
+# quadrant's own shift constraints hold them. Flat timing, which sees the
+# muxes, is the exact check of these paths.
+set_case_analysis 0 [get_ports {lclk0 lclk1 lclk2 lclk3}]
 
 # Shift mode
 # Hold test_mode high, which puts SCLK on every CCLK pin and on every quadrant's LCLK tree.

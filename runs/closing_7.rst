@@ -188,16 +188,18 @@ register in shift:
                                       -10.8712   data arrival time
                                        -5.2830   slack (VIOLATED)
 
-The link clocks of the top's shift constraints now have the scan clock's
-period and phase. A first version created the scan clock itself on the
-``lclk`` pins; the flat timing script's mean-arrival reference then failed
-in shift, so the link clocks stay separate clocks. On run r14's database,
-timed as sign-off times it (top netlist, quadrant views of run r10v), shift
-setup reads +70.9 ps, and the early check of the top passes (constrained 26
-of 26, sdc 38 of 38). Output hold at ``scan_out`` in shift stays open:
--200.8 ps at SS on run r14, where a quadrant's chain on its link tree
-changes its output well before the mean scan clock arrival at the top's
-registers.
+The top's shift constraints now hold the ``lclk`` pins low, as the
+quadrant's own shift constraints do. Two earlier versions failed: the scan
+clock created on the ``lclk`` pins broke the flat timing script's
+mean-arrival reference in shift, and link clocks with the scan clock's
+10 ns period broke the locked limit on the link clock's period (the early
+check's sdc item in the CI rehearsal of commit 91fa40b, "LCLK0 ... 10 ns (at
+most 1)"). With the pins held low, the quadrant view's link inputs and its
+link-tree chain outputs carry no clock in shift at the top, so the flat
+timing, which sees the quadrants' muxes, is their only check. On run r14's
+database, timed as sign-off times it, shift setup reads +70.9 ps and hold
+-23.1 ps at SS; the early check of the top passes (constrained 26 of 26, sdc
+38 of 38, 61,318 endpoints timed).
 
 Minimum input delay of the quadrants' band inputs
 -------------------------------------------------

@@ -174,7 +174,13 @@ javelin-grt: javelin-cts
 javelin-route: javelin-grt
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),route $(JAVELIN_TREE_VT)),$@)
 
+# The merge reads the quadrant's stream with its kit cells left empty, since
+# KLayout adds a cell that it reads twice into one (flow/javelin/quadrant_gds.py)
+QUADRANT_VARIANT ?= $(FLOW_VARIANT)
+JAVELIN_KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,$(addsuffix _220121a.gds,L R SL))
 javelin-final: javelin-route
+	@klayout -zz -r flow/javelin/quadrant_gds.py -rd in_gds=$(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_VARIANT)/6_final.gds \
+	  -rd kit="$(JAVELIN_KIT_GDS)" -rd out_gds=$(call flow_results,javelin)/quadrant_refs.gds
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),finish $(JAVELIN_TREE_VT)),$@)
 	@klayout -zz -r flow/picture.py -rd level=javelin -rd results=$(call flow_results,javelin) \
 	  -rd gds=$(call flow_results,javelin)/6_final.gds -rd png=$(FLOW_BUILD)/javelin_final.png

@@ -60,7 +60,7 @@ set ::trunk_reach_um 120.0
 set ::trunk_band_pull [expr {[info exists ::env(TRUNK_BAND_PULL)] ? $::env(TRUNK_BAND_PULL) : 0.0}]
 set ::trunk_keepout_clearance_um 4.0
 set ::trunk_halo_um 1.2
-set ::trunk_ndr trunk_2s_w67
+set ::trunk_ndr trunk_2s_w7
 # The quadrant's own skew at its registers (51.1 ps, run r10v), by which its
 # earliest register comes before the view's latest insertion
 set ::trunk_quadrant_skew_ps 50.0
@@ -914,20 +914,23 @@ proc trunk_fix {} {
   }
 }
 
-# Double spacing on every layer, double width on M6 and M7 alone. With double
-# width on every layer, the wide wires' joins to vias and to default-width
-# jogs broke the kit's rectangle-only rule: 388 of the 682 violations left
-# after iteration 10 of run r15g's detailed routing were "Rect Only" on trunk
-# nets, on M2 to M5 and none on M6 or M7, and the router spent 10 to 15
-# minutes an iteration on them. With default width everywhere (run r17), the
-# long legs over the quadrants, which only M7 can carry, slowed: the mux's
-# output came 29.6 ps later and the quadrant pins 64 ps after it instead of
-# 113 ps (global route, against run r16).
+# Double spacing on every layer, three times the width on M7 alone. With
+# double width on every layer, the wide wires' joins to vias and to
+# default-width jogs broke the kit's rectangle-only rule: 388 of the 682
+# violations left after iteration 10 of run r15g's detailed routing were
+# "Rect Only" on trunk nets, on M2 to M5. With default width everywhere (run
+# r17), the long legs over the quadrants, which only M7 can carry, slowed: the
+# mux's output came 29.6 ps later and the quadrant pins 64 ps after it instead
+# of 113 ps (global route, against run r16). Double width on M6 and M7 (run
+# r20) broke the deck's width rules M6.W.3 and M7.W.3 at 50 shapes near the
+# mux, since the deck allows no width that is an even multiple of the
+# minimum, and the rectangle-only rule on M6 at three jogs of a scan clock
+# leg. Three times the minimum width is allowed, and only M7 carries it.
 proc trunk_rules {} {
   set block [ord::get_db_block]
   set ndr [$block findNonDefaultRule $::trunk_ndr]
   if {$ndr == "NULL"} {
-    create_ndr -name $::trunk_ndr -spacing {*2} -width {M6 *2 M7 *2}
+    create_ndr -name $::trunk_ndr -spacing {*2} -width {M7 *3}
     set ndr [$block findNonDefaultRule $::trunk_ndr]
   }
   set count 0

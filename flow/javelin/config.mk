@@ -82,6 +82,8 @@ export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
+# Setup margin of the repair at global route, in ps (post_grt.tcl says why)
+export GRT_SETUP_MARGIN ?= 50
 # Slew and hold repair only after the tree, on placement parasitics
 # (flow/javelin/post_cts.tcl says why not setup); slew, setup and hold at
 # global routing, on its parasitics, in flow/javelin/post_grt.tcl in place of
@@ -103,4 +105,4 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # Reports
 export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY = fakeregfile.*
-export ADDITIONAL_GDS = $(QUADRANT_RESULTS)/6_final.gds
+export ADDITIONAL_GDS = $(RESULTS_DIR)/quadrant_refs.gds

@@ -53,6 +53,16 @@ proc cut_rows {block x1 y1 x2 y2} {
 set cut [cut_rows $block $x1 $y1 $x2 $y2]
 puts [format "macros: keep-out (%.3f, %.3f) to (%.3f, %.3f), %d rows cut" $x1 $y1 $x2 $y2 $cut]
 
+# Keep cells 0.5 um off the keep-out's west edge. In run r20 the cells stood
+# against the edge, and their pins' access on M2 and the M6 wires that turned
+# there came within the spacing rule of the routing obstruction: four of the
+# seven violations left by detailed routing were at x 169.1 um, as were run
+# r14's three.
+set west_gap 0.5
+create_blockage -region [list [expr {$x1 - $west_gap}] $y1 $x1 $y2]
+set cut [cut_rows $block [expr {$x1 - $west_gap}] $y1 $x1 $y2]
+puts [format "macros: %.1f um west of the keep-out, %d rows cut" $west_gap $cut]
+
 # Keep cells out of the strip east of the keep-out, between the corridors.
 # Nets from there to the band's west part can only pass through the corridors,
 # yet global routing first takes the straight line through the keep-out: in

@@ -56,9 +56,52 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name quadrants -macro -cells quadrant -voltage_domains CORE
 add_pdn_connect -grid quadrants -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# SRAMs: M5 straps over their M4 supply pins, joined to the M6 straps above
+# SRAMs: M5 straps over their M4 supply pins, joined to the M6 straps above.
+# Inside a macro grid's halo, pdngen takes away the core grid's straps on the
+# layers that the macro grid also uses, M5 and M7. With a halo of 1 um all
+# round, the core's M7 straps ended 18 nm inside an M8 strap under the SRAM
+# row of link 0, and the M7 to M8 vias there stuck out of the M7 end (8
+# V7.AUX.1 errors in run r20's sign-off). The halo below and above the SRAMs
+# is therefore the one of 1 to 3.88 um that keeps the grid's edges of every
+# SRAM row farthest from an M8 strap's edge. The M8 straps are centred on the
+# lattice, every half strap pitch.
+set m8_period [expr {$::strap_pitch / 2}]
+set lattice_y [dict get $geometry lattice]
+proc m8_edge_distance {y} {
+  upvar m8_period period lattice_y lattice
+  set phase [expr {fmod($y - $lattice, $period)}]
+  if {$phase < 0} { set phase [expr {$phase + $period}] }
+  set half [expr {$::m8_width / 2}]
+  return [expr {min(abs($phase - $half), abs($phase - ($period - $half)))}]
+}
+set sram_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] == $::sram_master} {
+    lappend sram_edges [list [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]]
+  }
+}
+set sram_edges [lsort -unique $sram_edges]
+foreach side {bottom top} {
+  set best_halo 1.0
+  set best_distance -1
+  for {set step 0} {$step <= 288} {incr step} {
+    set halo [expr {1.0 + $step * 0.01}]
+    set distance 1e9
+    foreach edges $sram_edges {
+      lassign $edges bottom top
+      set y [expr {$side == "bottom" ? $bottom - $halo : $top + $halo}]
+      set distance [expr {min($distance, [m8_edge_distance $y])}]
+    }
+    if {$distance > $best_distance + 1e-6} {
+      set best_distance $distance
+      set best_halo $halo
+    }
+  }
+  set halo_$side $best_halo
+  puts [format "pdn: SRAM halo %.2f um at the %s, %.3f um from the nearest M8 strap edge" $best_halo $side $best_distance]
+}
 define_pdn_grid -name srams -macro -cells $::sram_master -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo [list 1.0 $halo_bottom 1.0 $halo_top]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

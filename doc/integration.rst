@@ -778,12 +778,12 @@ The ones that concern you are these:
   is 554.3 ps at SS and 544.1 ps at FF routed (run r20), against 555.6 ps.
   The switch itself completes within 5.37 cycles. On RTL the shortest pulse
   is 555.556 ps.
-- **Flat timing across the hierarchy.** The project's flat script stops in
-  shift on run r20, where the shift constraints' call for SCLK's mean
-  arrival fails in a flat session. F1 and F2 were timed flat on their own
-  (see the runs record "Routing hotspots, band outliers and repair at global
-  route"). Routed run r14 with quadrant r10v gave setup -328.3 ps at f1/SS
-  and hold -31.5 ps at FF.
+- **Flat timing across the hierarchy.** The project's flat script on run
+  r20 with quadrant r15v misses setup at f1/SS by 133.5 ps on 551 endpoints
+  (worst in quadrant 2's vault queue, from a crossbar lane) and hold in
+  shift at FF by 10.2 ps on 10 endpoints (worst at ``link0_ready``). The
+  other ten rows meet: setup in F2 and shift by 37.9 ps, and hold at SS, TT
+  and FF by 3.3 ps or more.
 - **SRAM model.** Every figure that rests on ``fakeregfile_128x64`` is an
   estimate, because its only view is typical. The SRAM clock pins run
   -16.3 to 69.3 ps ahead of the registers that drive them in run r20,

@@ -1329,7 +1329,7 @@ the folder that you name instead.
    * - ``QUADRANT_DIR``
      - ``build/signoff/quadrant``
      - folder holding ``layout/final.v``, ``layout/final.odb`` and
-       ``parasitics/SS.spef`` and ``FF.spef`` of the quadrant
+       ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of the quadrant
    * - ``JAVELIN_DIR``
      - ``build/signoff/javelin``
      - the same for the top
@@ -1337,8 +1337,11 @@ the folder that you name instead.
      - ``javelin``
      - level for the clock and layout scripts, ``quadrant`` or ``javelin``
    * - ``TARGET_CORNER``
-     - both, one after the other
-     - ``SS`` or ``FF``, for flat timing
+     - all three, one after the other
+     - ``SS``, ``TT`` or ``FF``, for flat timing
+   * - ``TARGET_MODE``
+     - all three, one after the other
+     - ``f1``, ``f2`` or ``shift``, for flat timing
 
 The timing scripts read every cell library of the platform (RVT, LVT and SLVT,
 as the platform's settings list them) and the SRAM's only view. The quadrant
@@ -1422,26 +1425,38 @@ Flat timing
 ``flat_timing.tcl`` times the die flat in ``sta``: the top's netlist with the
 quadrant's netlist linked under ``u_quadrant0`` to ``u_quadrant3``, the top's
 parasitics, and the quadrant's parasitics read once under each copy. Each mode
-is a scene of its own, with the top's SDC of that mode. The top's SDC sees the
-quadrant as a block, so the script also gives every copy the crossing
-exceptions of the quadrant's SDC of the same mode. A bound to or from a
-quadrant port becomes a bound through that pin of the copy, because a
-hierarchical pin is neither a startpoint nor an endpoint. The SRAM keeps its
-10% derate. A constraint that matches nothing in the flat design stops the run.
+and corner is timed in a session of its own with the top's SDC of that mode,
+as sign-off reads it. The top's SDC sees the quadrant as a block, so the
+script also gives every copy the crossing exceptions of the quadrant's SDC of
+the same mode. A bound to or from a quadrant port becomes a bound through that
+pin of the copy, because a hierarchical pin is neither a startpoint nor an
+endpoint. The SRAM keeps its 10% derate, and recovery, removal and clock
+gating checks are timed as at sign-off.
 
-Setup is timed at the slow corner and hold at the fast one, each corner in a
-session of its own. The script prints the worst slack, the total negative
-slack and the number of failing endpoints for each mode and corner. It passes
-when no worst slack is negative. At 540,000 instances each session takes
-about 40 minutes and 18 GB. Most of the time goes into reading the SDCs,
-whose port budgets are placed at the mean clock arrival, and each mode's SDC
-takes longer than the one before, because every scene defined so far is timed
-again.
+Note that the modes must not share a session. The SDC helper that places the
+port budgets at the mean clock arrival looks up the clock of every path at the
+register clock pins in the current mode. With a second mode loaded it meets a
+clock that the current mode does not define, and the SDC stops with
+``invalid command name "NULL"``. Shift defines no link clock, so it stopped
+that way when it was read after F1 and F2.
+
+Setup is timed at SS, and hold at SS, TT and FF, which gives four rows for
+each mode. The script prints the worst slack, the total negative slack and the
+number of failing endpoints of every row, and it passes only when all twelve
+rows are timed and none is negative. A session that stops is an ``ERROR``, and
+so is a missing input file, a constraint that matches nothing in the flat
+design, and a loaded net without parasitics. The unloaded drivers, such as tie
+cells, the tree's dummy loads and unused input ports, may have none. On run
+r20 with quadrant r15v the nine sessions took 4 to 8 minutes each, 53 minutes
+together on three cores, and at most 6.2 GB.
+
+``TARGET_CORNER`` and ``TARGET_MODE`` restrict the run to one corner or one
+mode, and the verdict then covers only the rows that they select.
 
 .. code-block:: sh
 
    sta -threads 3 -no_init -exit scripts/targets/flat_timing.tcl
-   TARGET_CORNER=FF sta -threads 3 -no_init -exit scripts/targets/flat_timing.tcl
+   TARGET_CORNER=SS TARGET_MODE=shift sta -threads 3 -no_init -exit scripts/targets/flat_timing.tcl
 
 Utilization, channels and SLVT
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,51 +2,100 @@
 set target_tag flat
 source [file join [file dirname [info script]] flat_design.tcl]
 
+# Time setup at SS and hold at every corner
 set modes {f1 f2 shift}
-set checks {SS setup FF hold}
+set corner_checks {SS {setup hold} TT hold FF hold}
 
-# Without a corner, time each corner in a session of its own and print the table
-if {![info exists env(TARGET_CORNER)]} {
-  set rows {}
-  foreach {corner check} $checks {
-    set env(TARGET_CORNER) $corner
-    set session [open "|sta -threads [sta::thread_count] -no_init -no_splash -exit [info script] 2>@1"]
-    while {[gets $session line] >= 0} {
-      puts $line
-      if {[regexp {^flat: row (.*)$} $line -> row]} {
-        lappend rows $row
+# Start a session for each mode and corner, unless this is one, and print the table
+if {![info exists env(FLAT_SESSION)]} {
+  set corners [dict keys $corner_checks]
+  if {[info exists env(TARGET_CORNER)] && $env(TARGET_CORNER) != ""} {
+    foreach corner $env(TARGET_CORNER) {
+      if {$corner ni $corners} {
+        stop "TARGET_CORNER must be SS, TT or FF, not $corner"
       }
     }
-    catch {close $session}
+    set corners $env(TARGET_CORNER)
+  }
+  if {[info exists env(TARGET_MODE)] && $env(TARGET_MODE) != ""} {
+    foreach mode $env(TARGET_MODE) {
+      if {$mode ni $modes} {
+        stop "TARGET_MODE must be f1, f2 or shift, not $mode"
+      }
+    }
+    set modes $env(TARGET_MODE)
   }
 
+  # Run the sessions one after the other and collect their rows
+  set measured [dict create]
+  set broken {}
+  foreach corner $corners {
+    foreach mode $modes {
+      set started [clock seconds]
+      set env(FLAT_SESSION) [list $mode $corner]
+      set session [open "|sta -threads [sta::thread_count] -no_init -no_splash -exit [info script] 2>@1"]
+      set finished 0
+      while {[gets $session line] >= 0} {
+        puts $line
+        if {[regexp {^flat: row (.*)$} $line -> row]} {
+          dict set measured [lrange $row 0 2] [lrange $row 3 end]
+        }
+        if {$line == "flat: session $mode $corner finished"} {
+          set finished 1
+        }
+      }
+      if {[catch {close $session}] || !$finished} {
+        lappend broken "$mode $corner"
+      }
+      puts "flat: $mode at $corner took [expr {[clock seconds] - $started}] s"
+    }
+  }
+  unset env(FLAT_SESSION)
+
+  # Print every expected row, and count each one that is negative or missing
   puts ""
   puts [format "%-6s %-6s %-6s %12s %16s %10s" mode corner check "worst (ps)" "TNS (ps)" failing]
+  set expected 0
   set negative 0
-  foreach row $rows {
-    lassign $row mode corner check worst tns count
-    puts [format "%-6s %-6s %-6s %12.1f %16.1f %10d" $mode $corner $check $worst $tns $count]
-    incr negative [expr {$worst < 0}]
+  set missing 0
+  foreach mode $modes {
+    foreach corner $corners {
+      foreach check [dict get $corner_checks $corner] {
+        incr expected
+        set key [list $mode $corner $check]
+        if {![dict exists $measured $key]} {
+          puts [format "%-6s %-6s %-6s %12s %16s %10s" $mode $corner $check "not timed" - -]
+          incr missing
+          continue
+        }
+        lassign [dict get $measured $key] worst tns count
+        puts [format "%-6s %-6s %-6s %12.1f %16.1f %10d" $mode $corner $check $worst $tns $count]
+        incr negative [expr {$worst < 0}]
+      }
+    }
   }
-  set expected [expr {[llength $modes] * [dict size $checks]}]
-  if {[llength $rows] != $expected} {
-    puts "flat: ERROR [llength $rows] of $expected rows measured"
-    exit 1
+  puts ""
+  if {$broken != {}} {
+    puts "flat: ERROR in the sessions of [join $broken {, }]"
+  }
+  if {$missing > 0} {
+    puts "flat: ERROR $missing of $expected rows not timed"
   }
   if {$negative > 0} {
     puts "flat: FAIL, negative slack in $negative of $expected rows"
+  }
+  if {$broken != {} || $missing > 0 || $negative > 0} {
     exit 1
   }
-  puts "flat: PASS"
+  puts "flat: PASS, $expected rows"
   exit 0
 }
 
-set corner $env(TARGET_CORNER)
-if {![dict exists $checks $corner]} {
-  stop "TARGET_CORNER must be SS or FF, not $corner"
+# Take this session's mode and corner
+lassign $env(FLAT_SESSION) mode corner
+if {$mode ni $modes || ![dict exists $corner_checks $corner]} {
+  stop "no flat session for mode $mode at corner $corner"
 }
-set check [dict get $checks $corner]
-set side [expr {$check == "setup" ? "max" : "min"}]
 
 # Exception commands of the quadrant's SDC, with the variables that they use
 proc quadrant_exceptions {mode} {
@@ -122,95 +171,115 @@ proc copy_exception {command arguments} {
 
 # Load the top and its four quadrants flat at this corner
 set clock_tree_built 1
-set libraries [load_netlists javelin $corner]
+load_netlists javelin $corner
 load_parasitics javelin $corner
 
-# Define each mode's scene just before reading its SDC. With every scene
-# defined first, OpenSTA timed only the last mode.
-foreach mode $modes {
-  set_mode $mode
-  define_scene $mode -mode $mode -liberty $libraries
-  set sdc [required_file [file join $project_root constraints javelin_$mode.sdc] "$mode constraints"]
-  puts "flat: reading $sdc"
-
-  # Each mode keeps its own port delays, so forget the reference pins that
-  # the SDC helper recorded for the mode before.
-  if {[info exists ::clock_arrival::referenced]} {
-    set ::clock_arrival::referenced {}
+# Stop on a driver that has loads but no parasitics. The unloaded ones, such
+# as tie cells, the tree's dummy loads and unused input ports, may stay bare.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set bare 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name == "" || [string match Found* $name]} {
+    continue
   }
-  sta::redirect_string_begin
-  set failed [catch {
-    read_sdc -mode $mode $sdc
-
-    # The top's SDC sees each quadrant as a block, so give every copy the
-    # crossing bounds of the quadrant's own SDC. Inside a copy the
-    # quadrant's ports are pins of that copy.
-    set exceptions [quadrant_exceptions $mode]
-    rename ::get_ports ::flat_get_ports
-    proc ::get_ports {args} {
-      return [eval [concat get_pins $args]]
+  set pin [sta::find_pin $name]
+  if {$pin == "NULL"} {
+    stop "cannot find the unannotated driver $name"
+  }
+  set edges [[lindex [$pin vertices] end] out_edge_iterator]
+  while {[$edges has_next]} {
+    if {[[$edges next] role] == "wire"} {
+      puts "flat: no parasitics on the loaded net of $name"
+      incr bare
+      break
     }
-    foreach copy $quadrant_copies {
-      current_instance $copy
-      foreach command $exceptions {
-        regexp {^(\S+)\s+(.*)$} $command -> name rest
-        if {$name == "set"} {
-          eval $command
-        } else {
-          copy_exception $name [eval "list $rest"]
-        }
+  }
+  $edges finish
+}
+if {$bare > 0} {
+  stop "$bare loaded nets have no parasitics at $corner"
+}
+
+# Read the mode's constraints in this session alone, as sign-off does. The
+# SDC helper that places the port budgets walks every path at each register
+# clock pin and looks its clock up in the current mode, so with a second mode
+# loaded it met clocks that this mode lacks and stopped.
+set sdc [required_file [file join $project_root constraints javelin_$mode.sdc] "$mode constraints"]
+puts "flat: reading $sdc"
+sta::redirect_string_begin
+set failed [catch {
+  read_sdc $sdc
+
+  # The top's SDC sees each quadrant as a block, so give every copy the
+  # crossing bounds of the quadrant's own SDC. Inside a copy the
+  # quadrant's ports are pins of that copy.
+  set exceptions [quadrant_exceptions $mode]
+  rename ::get_ports ::flat_get_ports
+  proc ::get_ports {args} {
+    return [eval [concat get_pins $args]]
+  }
+  foreach copy $quadrant_copies {
+    current_instance $copy
+    foreach command $exceptions {
+      regexp {^(\S+)\s+(.*)$} $command -> name rest
+      if {$name == "set"} {
+        eval $command
+      } else {
+        copy_exception $name [eval "list $rest"]
       }
     }
-    current_instance
-    rename ::get_ports ""
-    rename ::flat_get_ports ::get_ports
-  } message]
-  set log [sta::redirect_string_end]
-  foreach line [split $log "\n"] {
-    if {[regexp {^(Warning|Error)} $line]} {
-      puts $line
-    }
   }
-  if {$failed} {
-    stop "mode $mode: $message"
+  current_instance
+  rename ::get_ports ""
+  rename ::flat_get_ports ::get_ports
+} message]
+set log [sta::redirect_string_end]
+foreach line [split $log "\n"] {
+  if {[regexp {^(Warning|Error)} $line]} {
+    puts $line
   }
-  set unmatched [regexp -all -line {not found|no valid objects} $log]
-  if {$unmatched > 0} {
-    stop "mode $mode: $unmatched warnings of names that match nothing in the flat design"
-  }
-  puts "flat: $mode has [llength $exceptions] quadrant exception commands in each of 4 copies"
+}
+if {$failed} {
+  stop "mode $mode: $message"
+}
+set unmatched [regexp -all -line {not found|no valid objects} $log]
+if {$unmatched > 0} {
+  stop "mode $mode: $unmatched warnings of names that match nothing in the flat design"
+}
+puts "flat: $mode has [llength $exceptions] quadrant exception commands in each of 4 copies"
 
-  # The SRAM has a typical view alone, so its own delays take twice the OCV.
-  # The top's SDC says the same, and this repeats it in case a mode lacks it.
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-  set_propagated_clock [all_clocks]
+# Name the registers that the port budgets count from
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock register
+  puts "flat: $clock port budgets from $register"
 }
 
-# Slack of each mode at this corner
-set negative 0
-foreach mode $modes {
-  puts "flat: timing $mode at $corner"
-  set_mode $mode
-  set scene [sta::find_scene $mode]
-  set worst_slack [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
-  if {abs($worst_slack) > 1e9} {
-    stop "mode $mode has no constrained path at $corner"
-  }
-  set tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
-  set failing [find_timing_paths -scenes $mode -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
-  set worst_paths [find_timing_paths -scenes $mode -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  if {$worst_paths != {}} {
-    set path [lindex $worst_paths 0]
-    puts [format "flat: worst %s %s %.1f ps at %s" $mode $check [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]]]
-  }
-  puts "flat: row [list $mode $corner $check $worst_slack $tns [llength $failing]]"
-  incr negative [expr {$worst_slack < 0}]
-}
+# The SRAM has a typical view alone, so its own delays take twice the OCV.
+# The top's SDC says the same, and this repeats it in case a mode lacks it.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_propagated_clock [all_clocks]
 
-if {$negative > 0} {
-  puts "flat: $corner FAIL, negative $check slack in $negative modes"
-  exit 1
+# Time recovery, removal and clock gating as well, as sign-off does
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Measure each check of this corner
+foreach check [dict get $corner_checks $corner] {
+  puts "flat: timing $check in $mode at $corner"
+  set side [dict get {setup max hold min} $check]
+  set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  if {abs($worst) > 1e9} {
+    stop "mode $mode has no constrained $check path at $corner"
+  }
+  set tns [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
+  set failing [sta::endpoint_violation_count $side]
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+  puts [format "flat: worst %s %s %.1f ps at %s from %s" $mode $check $worst \
+    [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  puts "flat: row [list $mode $corner $check $worst $tns $failing]"
 }
-puts "flat: $corner PASS"
+puts "flat: session $mode $corner finished"

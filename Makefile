@@ -44,16 +44,33 @@ ci:
 # Whole sign-off from a clean checkout: both levels to GDS, the top on the
 # views of the quadrant after its closing ECO, then the command on each level,
 # the hand-off views from what it read, and the project's own scripts. It
-# takes hours and runs outside CI.
+# takes hours and runs outside CI. The quadrant's flow has the machine to
+# itself; its sign-off then runs on three cores beside the top's flow, which
+# takes the other twelve. The top is built with no prerequisite views, since
+# the quadrant's steps would otherwise run again under its sign-off.
 SIGNOFF_OUT = build/signoff
 QUADRANT_FINAL = build/flow/quadrant/results/asap7/quadrant/$(FLOW_VARIANT)v
 JAVELIN_FINAL = build/flow/javelin/results/asap7/javelin/$(FLOW_VARIANT)
+SIGNOFF_ALL_CPUS ?= 0-14
+SIGNOFF_ALL_THREADS ?= 14
+SIGNOFF_TOP_CPUS ?= 0-11
+SIGNOFF_TOP_THREADS ?= 12
+SIGNOFF_SIDE_CPUS ?= 12-14
+SIGNOFF_SIDE_JOBS ?= 3
 signoff: cells
-	$(MAKE) quadrant-views
-	$(MAKE) javelin-final QUADRANT_VIEWS=quadrant-views QUADRANT_VARIANT=$(FLOW_VARIANT)v
-	@failed=""; \
-	signoff run signoff/quadrant.toml -D variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/quadrant -j $(SIGNOFF_JOBS) || failed="$$failed quadrant"; \
-	signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/javelin -j $(SIGNOFF_JOBS) || failed="$$failed javelin"; \
+	$(MAKE) quadrant-views FLOW_CPUS=$(SIGNOFF_ALL_CPUS) FLOW_THREADS=$(SIGNOFF_ALL_THREADS)
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	echo "signoff: quadrant sign-off on cores $(SIGNOFF_SIDE_CPUS), log in $(SIGNOFF_OUT)/quadrant.log"; \
+	taskset -c $(SIGNOFF_SIDE_CPUS) signoff run signoff/quadrant.toml -D variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/quadrant \
+	  -j $(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_OUT)/quadrant.log 2>&1 & quadrant=$$!; \
+	$(MAKE) javelin-final QUADRANT_VIEWS= QUADRANT_VARIANT=$(FLOW_VARIANT)v \
+	  FLOW_CPUS=$(SIGNOFF_TOP_CPUS) FLOW_THREADS=$(SIGNOFF_TOP_THREADS) || failed="$$failed javelin-flow"; \
+	wait $$quadrant || failed="$$failed quadrant"; \
+	tail -3 $(SIGNOFF_OUT)/quadrant.log; \
+	if [[ "$$failed" != *javelin-flow* ]]; then \
+	  signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/javelin \
+	    -j $(SIGNOFF_ALL_THREADS) || failed="$$failed javelin"; \
+	fi; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) targets || failed="$$failed targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi

@@ -33,7 +33,7 @@ flow_timed = start=$$(date +%s); $(1) && \
 .PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-abstract quadrant-check
 .PHONY: quadrant-cts quadrant-cts-views quadrant-grt quadrant-route quadrant-final quadrant-eco quadrant-eco-hold quadrant-views
 .PHONY: javelin-synth javelin-floorplan javelin-place javelin-check
-.PHONY: javelin-cts javelin-grt javelin-route javelin-final
+.PHONY: javelin-cts javelin-grt javelin-route javelin-final javelin-eco
 .PHONY: flow-figures
 
 # Quadrant partition
@@ -184,6 +184,24 @@ javelin-final: javelin-route
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),finish $(JAVELIN_TREE_VT)),$@)
 	@klayout -zz -r flow/picture.py -rd level=javelin -rd results=$(call flow_results,javelin) \
 	  -rd gds=$(call flow_results,javelin)/6_final.gds -rd png=$(FLOW_BUILD)/javelin_final.png
+
+# Closing ECO on the routed top, in a variant of its own: slew, setup and hold
+# repaired in f1 on sign-off's own extraction at SS and FF
+# (flow/lib/eco.tcl), the touched nets routed again, then the final database
+# and GDS. It runs after the top's first sign-off, whose parasitics it reads.
+JAVELIN_ECO_VARIANT = $(FLOW_VARIANT)e
+JAVELIN_ECO_RESULTS = $(FLOW_BUILD)/javelin/results/asap7/javelin/$(JAVELIN_ECO_VARIANT)
+JAVELIN_ECO_PARASITICS ?= $(CURDIR)/build/signoff/javelin/parasitics
+javelin-eco:
+	@mkdir -p $(JAVELIN_ECO_RESULTS)
+	@cp $(addprefix $(call flow_results,javelin)/,1_2_yosys.v 1_synth.sdc scan_chains.txt bumps.toml outline.txt) $(JAVELIN_ECO_RESULTS)/
+	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),run FLOW_VARIANT=$(JAVELIN_ECO_VARIANT) $(JAVELIN_TREE_VT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_9_eco ECO_SOURCE=$(call flow_results,javelin) \
+	  ECO_SDC=$(CURDIR)/constraints/javelin_f1.sdc ECO_SPEF_SLOW=$(JAVELIN_ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(JAVELIN_ECO_PARASITICS)/FF.spef \
+	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10),$@)
+	@klayout -zz -r flow/javelin/quadrant_gds.py -rd in_gds=$(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_VARIANT)/6_final.gds \
+	  -rd kit="$(JAVELIN_KIT_GDS)" -rd out_gds=$(JAVELIN_ECO_RESULTS)/quadrant_refs.gds
+	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),FLOW_VARIANT=$(JAVELIN_ECO_VARIANT) $(JAVELIN_TREE_VT) do-finish do-gds),$@ final)
 
 javelin-check:
 	@$(call flow_orfs,javelin,$(JAVELIN_SDC),run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_11_check $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB)))

@@ -10,7 +10,13 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+  set spef $::env(ECO_SOURCE)/6_final.spef
+  # Sign-off's own extraction of this corner where it is given
+  if {[info exists ::env(ECO_SPEF_[string toupper $corner])]} {
+    set spef $::env(ECO_SPEF_[string toupper $corner])
+  }
+  puts "eco: $corner parasitics from $spef"
+  read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
 puts "eco: before the repair"

@@ -3,7 +3,7 @@ export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BLOCK_DIR = $(PROJECT_ROOT)/flow/javelin
 # The quadrant's views come from its run of the same variant unless named
 QUADRANT_VARIANT ?= $(FLOW_VARIANT)
-QUADRANT_RESULTS = $(PROJECT_ROOT)/build/flow/quadrant/results/asap7/quadrant/$(QUADRANT_VARIANT)
+export QUADRANT_RESULTS = $(PROJECT_ROOT)/build/flow/quadrant/results/asap7/quadrant/$(QUADRANT_VARIANT)
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 export DESIGN_NAME = javelin

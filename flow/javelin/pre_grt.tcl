@@ -24,75 +24,43 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # macro's top obstruction: with the full abstract, M7 had no capacity over the
 # quadrants and the outer quadrants' nets overflowed over the inner ones (run
 # r6). The link and vault pins on the west and east edges lie on M6, so the
-# 0.5 um next to each of those edges is obstructed too, except for a window
-# around each M6 pin. In run r20 that strip was open along its whole length,
-# and a top net dropped from M7 onto the quadrant's own M6 wiring 32 nm inside
-# quadrant 1's east edge, which the LEF does not show: the one short of its
-# sign-off (vault0_bank_closed[6] to [10]). The quadrant's nearest M6 wire of
-# another net lies 0.128 um from a pin's centre line.
+# obstruction stops 0.5 um short of those edges.
 source $::env(PROJECT_ROOT)/flow/javelin/setup.tcl
 set block [ord::get_db_block]
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set pin_margin [dbu 0.5]
-set window_y [dbu 0.048]
-set window_x [dbu 0.1]
-proc obstruct_m6 {block layer x1 y1 x2 y2} {
-  if {$x2 > $x1 && $y2 > $y1} {
-    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
-    return 1
-  }
-  return 0
+foreach name $::quadrants {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $pin_margin}] [$box yMin] \
+    [expr {[$box xMax] - $pin_margin}] [$box yMax]
 }
+
+# Obstruct the quadrant's own M6 wiring inside those 0.5 um strips, which
+# the LEF does not show. In run r20 a top net dropped from M7 onto such a
+# wire 32 nm inside quadrant 1's east edge (vault0_bank_closed[10]'s, 0.128 um
+# from its pin), the one short of its sign-off. Obstructing the whole strip
+# but for a window at each pin (run r21) left 3,195 M6 spacing violations
+# after the first pass of detailed routing, against 160 with the strip open.
+set shapes_file [file join $::env(RESULTS_DIR) quadrant_m6.txt]
+exec python3 $::env(PROJECT_ROOT)/flow/javelin/quadrant_m6.py $::env(QUADRANT_RESULTS)/6_final.def 0.5 $shapes_file >@ stdout
+set stream [open $shapes_file]
+set shapes [split [string trim [read $stream]] "\n"]
+close $stream
 foreach name $::quadrants {
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  set west_in [expr {[$box xMin] + $pin_margin}]
-  set east_in [expr {[$box xMax] - $pin_margin}]
-  obstruct_m6 $block $m6 $west_in [$box yMin] $east_in [$box yMax]
-  # Windows at the M6 pins of each edge strip: {ylo yhi inner_x}
-  set windows [dict create west {} east {}]
-  foreach iterm [$inst getITerms] {
-    # Supply pins: the power grid joined them before routing
-    if {[$iterm getSigType] in {POWER GROUND}} { continue }
-    set on_m6 0
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] == "M6"} { set on_m6 1 }
-      }
-    }
-    if {!$on_m6} { continue }
-    set pin [$iterm getBBox]
-    if {[$pin xMax] <= $west_in} {
-      dict lappend windows west [list [expr {[$pin yMin] - $window_y}] [expr {[$pin yMax] + $window_y}] [expr {[$pin xMax] + $window_x}]]
-    } elseif {[$pin xMin] >= $east_in} {
-      dict lappend windows east [list [expr {[$pin yMin] - $window_y}] [expr {[$pin yMax] + $window_y}] [expr {[$pin xMin] - $window_x}]]
-    } else {
-      error "pre_grt: M6 pin [[$iterm getMTerm] getName] of $name lies inside the quadrant's obstruction"
-    }
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    error "pre_grt: $name placed $orient, where only R0 and MX are expected"
   }
-  set rects 0
-  foreach side {west east} {
-    if {$side == "west"} {
-      set sx1 [$box xMin]; set sx2 $west_in
+  foreach shape $shapes {
+    lassign $shape x1 y1 x2 y2
+    if {$orient == "MX"} {
+      lassign [list [expr {[$box yMax] - $y2}] [expr {[$box yMax] - $y1}]] y1 y2
     } else {
-      set sx1 $east_in; set sx2 [$box xMax]
+      lassign [list [expr {[$box yMin] + $y1}] [expr {[$box yMin] + $y2}]] y1 y2
     }
-    set y [$box yMin]
-    foreach window [lsort -integer -index 0 [dict get $windows $side]] {
-      lassign $window ylo yhi inner
-      if {$ylo < $y} {
-        error "pre_grt: M6 pin windows overlap on the $side edge of $name at y [expr {$ylo / 1000.0}] um"
-      }
-      incr rects [obstruct_m6 $block $m6 $sx1 $y $sx2 $ylo]
-      # Beside the pin, only the strip's part beyond the window's inner end
-      if {$side == "west"} {
-        incr rects [obstruct_m6 $block $m6 $inner $ylo $sx2 $yhi]
-      } else {
-        incr rects [obstruct_m6 $block $m6 $sx1 $ylo $inner $yhi]
-      }
-      set y $yhi
-    }
-    incr rects [obstruct_m6 $block $m6 $sx1 $y $sx2 [$box yMax]]
+    odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $x1}] $y1 [expr {[$box xMin] + $x2}] $y2
   }
-  puts "pre_grt: M6 obstructed over $name, [llength [dict get $windows west]] west and [llength [dict get $windows east]] east pin windows, $rects edge rectangles"
+  puts "pre_grt: M6 obstructed over $name, with [llength $shapes] of its M6 shapes along the pin edges"
 }

@@ -522,13 +522,15 @@ tree of run r15 (quadrant views of run r15v) unless a row says otherwise.
        rectangle-only rule where wide wires meet vias and default-width jogs,
        and the router spends its iterations there.
      - high
-     - Double spacing on every layer, double width on M6 and M7 only, and
-       every clock net on M4 to M7.
+     - Double spacing on every layer, three times the minimum width on M7
+       only (double width on M6 and M7 in runs r19 and r20), and every clock
+       net on M4 to M7.
      - Run r15g: 388 of 682 violations after iteration 10 were "Rect Only"
        on trunk nets (M2 to M5). Run r20: 3 rectangle-only violations left on
        M6, and sign-off's deck forbids a width of exactly twice the minimum
-       (48 ``M6.W.3``, 2 ``M7.W.3``); open, the next rule is three times the
-       minimum on M7 alone.
+       (48 ``M6.W.3``, 2 ``M7.W.3``). Run r21's first detailed routing
+       (stopped after two passes for another cause): 8 "Rect Only" on M5
+       after the first pass and none after the second.
    * - K13
      - The balance's last step overshoots: it estimated 20 ps for a buffer
        ahead of the band's feed, which drives the whole band and measured

@@ -213,9 +213,16 @@ crossing exceptions (its ``set_max_delay``, ``set_min_delay``,
 ``set_false_path`` and ``set_multicycle_path`` lines) inside each copy, as
 ``scripts/targets/flat_timing.tcl`` does. Without them the quadrants'
 synchronizers are timed as synchronous paths: the hand-off trial read
--823.9 ps of setup and -486.3 ps of hold that way on run r14. A flat session
-takes 4 to 7 minutes and about 4.2 GB a corner with ``read_spef -reduce``;
-read as it is, the SPEF took more than 6 GB.
+-823.9 ps of setup and -486.3 ps of hold that way on run r14. Read the SPEF as it
+is, not with ``read_spef -reduce``. A reduced SPEF loses the quadrant's side
+of each boundary net: at ``vault0_bank_closed[10]`` of quadrant 0 in shift
+at SS, the driver ``input3574`` saw 0.4 fF reduced and 31.0 fF read in full
+(about 137 um of wire inside the quadrant), and the hold slack read -53.3 ps
+against +92.4 ps. The hand-off trial's flat hold misses at SS on run r20
+(-42.0, -40.9 and -53.3 ps) come from this, and the project's flat script,
+which reads the SPEF in full, measured +19.7, +19.7 and +28.9 ps there. A
+flat session read in full takes 4 to 8 minutes and at most 6.2 GB a mode and
+corner (run r20).
 
 Time hold flat. The quadrant's Liberty view has one delay table for each
 output arc and no early value, so the view is optimistic for hold at the top:

@@ -155,3 +155,13 @@ traced. In shift the trial's plain OpenSTA session read
 script. The unconstrained endpoints in shift are the link-side registers,
 whose link clocks the shift constraints hold low. The die GDS failed the
 kit-cell comparison in 167 cells, the doubled shapes above.
+
+The flat hold misses at SS were traced afterwards to ``read_spef -reduce``,
+which the trial used. Reduced, the quadrant's side of a boundary net is lost:
+at ``vault0_bank_closed[10]`` of quadrant 0 in shift at SS, the driver
+``input3574`` saw 0.4 fF reduced and 31.0 fF read in full, and hold read
+-53.3 ps (the trial's figure) against +92.4 ps. The project's flat script,
+now timing hold at SS, TT and FF and reading the SPEF in full, measured
++19.7 ps (f1, f2) and +28.9 ps (shift) at SS on run r20. The integration
+notes now say to read the SPEF in full. The flat setup at f1/SS differs the
+same way (-57.6 ps reduced, -133.5 ps in full).

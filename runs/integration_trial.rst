@@ -163,5 +163,6 @@ at ``vault0_bank_closed[10]`` of quadrant 0 in shift at SS, the driver
 -53.3 ps (the trial's figure) against +92.4 ps. The project's flat script,
 now timing hold at SS, TT and FF and reading the SPEF in full, measured
 +19.7 ps (f1, f2) and +28.9 ps (shift) at SS on run r20. The integration
-notes now say to read the SPEF in full. The flat setup at f1/SS differs the
-same way (-57.6 ps reduced, -133.5 ps in full).
+notes now say to read the SPEF in full. The flat setup at f1/SS also
+differs (-57.6 ps reduced, -133.5 ps in full); that difference was not
+traced.

@@ -540,3 +540,18 @@ tree of run r15 (quadrant views of run r15v) unless a row says otherwise.
      - The feed's buffer is estimated at its measured 23.9 ps.
      - Run r19: one pair (17.3 ps), insertion 599.1 ps at global route. Run
        r20: one buffer, centres 7.4 ps apart, insertion 586.1 ps.
+   * - K14
+     - The quadrant's routing LEF shows its pins but not its own M6 wiring
+       in the 0.5 um along its west and east edges, where the top leaves M6
+       open for the pins, so a top net can land on quadrant metal.
+     - high
+     - The quadrant's edge M6 shapes, read from its final DEF, are
+       obstructions during the top's routing and removed after it. A
+       window at each pin in a fully obstructed strip (tried first) left
+       3,068 M6 spacing violations; the stubs that continue a pin left 660
+       end-of-line violations, since an obstruction carries no net.
+     - Run r20: one LVS short, a top net on ``vault0_bank_closed[10]``'s
+       stub. Run r21: that short is gone from LVS; the stubs next to
+       each pin left 660 end-of-line violations in routing, against
+       obstructions that come off after it. Open: the stubs belong in the
+       pin's own geometry.

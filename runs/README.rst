@@ -382,6 +382,18 @@ tree and global-route parasitics. They are not sign-off figures.
      - 0 (1,190 s, 14 threads)
      - 7 (4 spacing to the keep-out's obstruction, 3 rectangle-only on M6)
      - as r14
+   * - r21
+     - javelin
+     - as r20 (RTL of bbfc18f); fresh synthesis on quadrant r15v's views; flow of commits 63b8bdc to 1018819
+     - detailed routing, 24 iterations, 2 h 48 min at 14 threads, peak 33.5 GB; final and GDS; whole sign-off (SIGNOFF FAIL)
+     - 6,935 and 269 hold buffers
+     - see the record
+     - sign-off f1/SS -8.3 (3 endpoints); flow +47.9 at global route
+     - sign-off -0.016
+     - met in sign-off; flow +14.3 ps at global route
+     - 0 (1,241 s, 12 threads)
+     - 678 (660 end-of-line keep-out against the quadrants' edge-wiring obstructions, removed after routing; 18 others)
+     - as r14
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
@@ -395,4 +407,5 @@ r15 and the top's clock trunk (experiments x1 to x6, r15a to r15f, run r15)"
 grid, pin stage and shift constraints (experiments p0 to p2, runs r15g
 routing and r16)" (run r16, the grid experiments and the detailed routing of
 run r15g) and "Routing hotspots, band outliers and repair at global route
-(runs r17 to r20)" (runs r17 to r20).
+(runs r17 to r20)" (runs r17 to r20) and "Run r21: fresh synthesis, run
+r20's sign-off misses at their causes" (run r21).

@@ -8,11 +8,11 @@ streamed from 32 SRAM buffers. The die is four copies of the hardened partition
 `quadrant` and the top level `javelin`, closed in three modes (`f1`, `f2`,
 `shift`).
 
-![The routed top level of run r20: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r20_javelin_routed.png)
+![The routed top level of run r21: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r21_javelin_routed.png)
 
-The picture is the routed top of run r20 (commit bf473ad) on quadrant r15v,
-streamed to GDS, from the run record "Routing hotspots, band outliers and
-repair at global route (runs r17 to r20)" in `runs/`.
+The picture is the routed top of run r21 (flow of commit 1018819) on
+quadrant r15v, streamed to GDS, from the run record "Run r21: fresh
+synthesis, run r20's sign-off misses at their causes" in `runs/`.
 
 ## Targets and results
 
@@ -28,25 +28,25 @@ repair at global route (runs r17 to r20)" in `runs/`.
 | bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r10v and r14 |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit d912274 |
-| clock switch on the top netlist, steady pulse | 555.6 ps | listed miss after three attempts: routed, **554.3 ps** SS and **544.1 ps** FF (run r20, commit bf473ad), switches within 5.37 cycles of CCLK_B; 550.8 and 548.7 ps at global route (run r16); 546.9 and 541.4 ps (run r15g, global route); 541.0 and 537.0 ps routed (run r14) | `tests/clock_switch/netlist.sh`, runs r20, r16, r15g and r14 |
+| clock switch on the top netlist, steady pulse | 555.6 ps | listed miss after three attempts: routed, **554.2 ps** SS and **544.4 ps** FF (run r21), switches within 5.37 cycles of CCLK_B; 554.3 and 544.1 ps routed (run r20, commit bf473ad); 550.8 and 548.7 ps at global route (run r16); 546.9 and 541.4 ps (run r15g, global route); 541.0 and 537.0 ps routed (run r14) | `tests/clock_switch/netlist.sh`, runs r21, r20, r16, r15g and r14 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
-| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r15v); top, every chain (run r20) | `tests/scan_shift/run.sh`, runs r15v and r14 |
+| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r15v); top, every chain (run r21) | `tests/scan_shift/run.sh`, runs r15v and r21 |
 | four-state reset | no unknown control output | pass on RTL and both synthesized netlists | `tests/four_state/run.sh`, run r10 quadrant and r13 top netlists |
 | quadrant size | 78,000 logic cells | 70,092 | quadrant sign-off, run r15v |
 | top size | 51,000 logic cells | 50,930 | `signoff run --only size`, run r7 netlist (same RTL and synthesis as r13) |
 | quadrant utilization | 58% | 61.6% routed (run r15v); 58.2% placed (run r10) | `scripts/targets/layout_targets.tcl` |
 | channels between quadrants | 12 um | 8.19 um | floorplan of run r10 |
-| SLVT share | 35% | quadrant 0 of 81,376 cells (run r15v); top 2.0% (1,484 of 73,980, run r20); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r15v and r20 |
+| SLVT share | 35% | quadrant 0 of 81,376 cells (run r15v); top 2.0% (1,523 of 74,797, run r21); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r15v and r21 |
 | quadrant setup and hold, f1, f2, shift | met | setup +9.9 ps, hold +2.6 ps | quadrant sign-off, run r15v |
 | quadrant slew | 320 ps | met | quadrant sign-off (electrical), run r15v |
-| top setup and hold | met | setup **-84.2 ps** f1 SS (153 of 30,819 endpoints, crossbar relays); hold, f2 and shift met (run r20); run r14: -287.0 ps setup, -28.3 ps hold | top sign-off, runs r20 and r14 |
-| flat timing across the hierarchy | met | run r20 with r15v, f1 and f2 alone: setup **-133.5 ps** f1 SS (551 endpoints, in quadrant 2's vault queue), +37.9 ps f2; hold +3.3 ps at FF in f1 and f2, but **-42.0 ps** at SS flat in the hand-off trial, a corner the script does not time; the script stops in shift (listed); run r14 with r10v: setup -328.3 ps f1 SS, hold -31.5 ps f1 FF, -50.5 ps shift FF | `scripts/targets/flat_timing.tcl` |
-| top slew | 320 ps | **468.3 ps** at 86 pins (SS), 13 at TT, 12 at FF (run r20); 673.6 ps at 159 pins (run r14) | top sign-off, runs r20 and r14 |
+| top setup and hold | met | setup **-8.3 ps** f1 SS (3 of 30,802 endpoints, crossbar lane into quadrant 2's `desc_in_data`); hold, f2 and shift met (run r21); run r20: -84.2 ps on 153; run r14: -287.0 ps setup, -28.3 ps hold | top sign-off, runs r21, r20 and r14 |
+| flat timing across the hierarchy | met | run r20 with r15v, all twelve rows (commit f339d39): setup **-133.5 ps** f1 SS (551 endpoints, a crossbar lane into quadrant 2's vault queue), +37.9 ps f2 and shift; hold met at SS, TT and FF in f1 and f2 (+3.3 ps at FF), and in shift at SS and TT, **-10.2 ps** in shift at FF (10 endpoints, `link0_ready`); run r21 not finished in this session; run r14 with r10v: setup -328.3 ps f1 SS | `scripts/targets/flat_timing.tcl` |
+| top slew | 320 ps | **423.5 ps** at 28 pins (SS), 6 at TT and FF (run r21); 468.3 ps at 86 pins (run r20); 673.6 ps at 159 pins (run r14) | top sign-off, runs r21, r20 and r14 |
 | quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 276.8 ps, 67.2 ps | `scripts/targets/clock_targets.tcl`, run r15v routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 223.6 ps, 25.7 ps | same |
-| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | routed: 557.4 ps from cclk_a, 559.0 ps from cclk_b, skew 99.0 ps (run r20 with r15v); 826.2 ps and 264.4 ps (run r14) | `scripts/targets/clock_targets.tcl`, runs r20 and r14 |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.298% VDD, 0.312% VSS (run r15v); top 1.81% VDD, 2.00% VSS (run r20); sum 2.11% and 2.31%; each SRAM at 7.98 mW as the locked limits count it; run r14 had 2.815% and a sum of 3.150% | sign-off ir, `scripts/targets/ir_sum.py`, runs r15v and r20 |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r15v); top **SIGNOFF FAIL**, 21 passed, failed macros, routing, drc, lvs, and ir and clocks on stale pending rows, open slack and electrical (run r20) | runs r15v and r20 |
+| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | routed: 551.7 ps from cclk_a, 553.6 ps from cclk_b, skew 88.4 ps (run r21 with r15v); 557.4, 559.0 and 99.0 ps (run r20); 826.2 ps and 264.4 ps (run r14) | `scripts/targets/clock_targets.tcl`, runs r21, r20 and r14 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.298% VDD, 0.312% VSS (run r15v); top 1.55% VDD, 2.11% VSS (run r21; 1.81% and 2.00% in run r20); sum 1.85% and 2.42%; each SRAM at 7.98 mW as the locked limits count it; run r14 had 2.815% and a sum of 3.150% | sign-off ir, `scripts/targets/ir_sum.py`, runs r15v and r21 |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r15v); top **SIGNOFF FAIL**, 22 passed, failed routing, drc and clocks, open (listed) macros, lvs, slack and electrical (run r21); run r20: 21 passed | runs r15v and r21 |
 
 ## Status
 
@@ -57,55 +57,65 @@ um; die 338.256 x 507.330 um, 171,607 um2), as the specification's sections
 ECO, with its reason from the top's sign-off: commit bbfc18f, the reserved
 vault command bits driven at the top.
 
-Where things stand (commit of this README; the run records "Quadrant run r15
-and the top's clock trunk", "Top grid, pin stage and shift constraints" and
-"Routing hotspots, band outliers and repair at global route" in `runs/` have
-the detail):
+Where things stand (the run records "Routing hotspots, band outliers and
+repair at global route" and "Run r21: fresh synthesis, run r20's sign-off
+misses at their causes" in `runs/` have the detail):
 
 - The quadrant (run r15 on the RTL of commit bbfc18f, closing ECO r15v by
   threshold swaps) is routed to GDS and has had a whole `signoff run` in
   `f1`, `f2` and `shift`: **SIGNOFF PASS**, 27 checks passed. Its setup slack
   is +9.9 ps and its hold slack +2.6 ps in every mode.
-- The top of run r20 (commit bf473ad, on quadrant r15v) is routed on the
-  project's clock trunk and has had a whole `signoff run`: **SIGNOFF FAIL**,
-  21 checks passed. Its clock targets pass routed (CCLK insertion 557.4 ps
-  from `cclk_a` and 559.0 ps from `cclk_b` against 590 ps, skew across the
-  hierarchy 99.0 ps against 100 ps), and so do its IR drop (1.81% on VDD and
-  2.00% on VSS against 2.3%; with the quadrant 2.11% and 2.31% against 3%),
-  the port skew, the clock slew, hold in every mode and setup in f2 and
-  shift. Its detailed routing took 2 h 41 min at 12 threads (run r14: 3 h
-  29 min; run r15g stopped after 4 h 39 min).
-- The top's misses, each with its cause in `signoff/pending`:
-  setup f1/SS -84.2 ps on 153 crossbar relay endpoints; slew 468.3 ps at 86
-  pins (from 673.6 ps at 159); 7 routing violations (4 to the keep-out's
-  routing obstruction, 3 rectangle-only on M6); 50 M6 and M7 wires at
-  exactly twice the minimum width, which the deck forbids (the trunk's rule);
-  8 V7 cuts at an SRAM's edge; one LVS short at quadrant 1's east edge, where
-  the top leaves M6 open along the pin edges; and a quadrant LEF that differs
-  from the signed-off one in its obstructions, because run r20 reused run
-  r16's synthesis database, which holds the placed quadrant's abstract.
+- The top of run r21 (fresh synthesis on quadrant r15v's views, flow of
+  commit 1018819) is routed on the project's clock trunk and has had a whole
+  `signoff run`: **SIGNOFF FAIL**, 22 checks passed. Against
+  run r20 it mends the die GDS (no doubled kit cells), the V7 cuts at the
+  SRAMs, the M6 and M7 width rule, the LVS short at quadrant 1's east edge,
+  and most of the setup and slew misses: setup -8.3 ps at f1/SS on 3
+  endpoints (from -84.2 ps on 153) and slew 423.5 ps at 28 pins (from
+  468.3 ps at 86). Its clock targets pass routed (CCLK insertion 551.7 ps
+  from `cclk_a` and 553.6 ps from `cclk_b` against 590 ps, skew across the
+  hierarchy 88.4 ps against 100 ps), and so do its IR drop (1.55% on VDD and
+  2.11% on VSS against 2.3%), hold in every mode, setup in f2 and shift, and
+  the scan shift and layout targets. Detailed routing took 2 h 48 min at 14
+  threads (33.5 GB).
+- The top's misses, each with its cause in `signoff/pending`: shorts and
+  spacing over quadrant 1 where the trunk's M7 legs, now three times the
+  minimum width, share a track (`sclk` legs to quadrants 2 and 3, and
+  `cclk_a`'s source chain), bend on M7 (2 `M7.AUX.3` markers) and drop onto
+  M6 supply pins, which LVS shows as one short joining VDD and VSS; 4 spacing violations at the keep-out's
+  west edge; register clock slew of 60.5 ps at 2 pins at TT against 60 ps;
+  the setup and slew above; and the quadrant's LEF in the top, whose M6
+  obstruction the top leaves out on purpose (it routes M7 over the
+  quadrants and obstructs M6 itself), which the macros check counts as a
+  difference.
 - The clock-switch pulse at the quadrant pins is a listed miss after three
-  attempts: routed, 554.3 ps at SS and 544.1 ps at FF against 555.6 ps (run
-  r20). The bound equals half the source period, so only a tree without any
+  attempts: routed, 554.2 ps at SS and 544.4 ps at FF against 555.6 ps (run
+  r21). The bound equals half the source period, so only a tree without any
   rise-to-fall difference meets it.
+- Flat timing (the project's script, now one session per mode and corner,
+  hold at SS, TT and FF) misses on run r20 with quadrant r15v: setup
+  -133.5 ps at f1/SS on 551 endpoints, from crossbar lanes, clocked last in
+  the die (541.5 ps), into quadrant 2's vault queue, clocked early
+  (459.6 ps), and hold -10.2 ps in shift at FF on 10 endpoints. The
+  sign-off's view of the same paths does not show the setup miss; that
+  difference was not traced. Run r21's flat timing did not finish in this
+  session.
 - Sign-off counts each SRAM at 7.98 mW (its Liberty power plus the 3 mW that
   the locked limits add) where the requirements count 3 mW; that locked item
   misstates the requirement, and the grid is sized for the larger figure.
-- The flat timing script stops in shift on run r20: the shift constraints'
-  call for SCLK's mean arrival (from the sign-off command's SDC helpers)
-  ends with "invalid command name NULL" in the flat session. It is listed,
-  and f1 and f2 were timed flat on their own: setup -133.5 ps at f1/SS on
-  551 endpoints, met in f2, and hold met at FF (+3.3 ps).
+- `make signoff` now runs the quadrant's sign-off on three cores beside the
+  top's flow on twelve, which plans the whole run at about five and a half
+  hours (quadrant flow about 1.5 h at 14 threads, top flow about 3.5 h,
+  top sign-off 40 min). It has not been rehearsed from a clean clone, so the
+  six-hour target is open.
 
-What is open, in order: a run from a fresh top synthesis on the final
-quadrant views, with the trunk's M6 and M7 width off the forbidden even
-multiple, a placement margin along the keep-out's west edge, the M6 margin
-at the quadrants' pin edges closed, and the die GDS merged without doubled
-kit cells; a repair of slew and of the relays' setup on routed parasitics;
-the flat script in shift; the run time of `make signoff` (the top's
-detailed routing alone now takes 2 h 41 min and 36.9 GB, after the
-quadrant's flow of about two hours); and the release (hand-off from a clean
-`make signoff`, tag v1.0).
+What is open, in order: the trunk's M7 legs over quadrant 1 (three times the
+width for the quadrant legs alone, or default width with double spacing);
+the quadrant's edge stubs as pin geometry rather than obstructions; the
+macros difference; a routed ECO of the last setup and slew misses
+(`make javelin-eco`, written and not yet run); the flat setup miss across
+the boundary; a rehearsal of `make signoff`; and the release (hand-off from a
+clean `make signoff`, tag v1.0).
 
 ## Using the repository
 

@@ -545,13 +545,18 @@ tree of run r15 (quadrant views of run r15v) unless a row says otherwise.
        in the 0.5 um along its west and east edges, where the top leaves M6
        open for the pins, so a top net can land on quadrant metal.
      - high
-     - The quadrant's edge M6 shapes, read from its final DEF, are
-       obstructions during the top's routing and removed after it. A
-       window at each pin in a fully obstructed strip (tried first) left
-       3,068 M6 spacing violations; the stubs that continue a pin left 660
-       end-of-line violations, since an obstruction carries no net.
+     - The quadrant's abstract draws M6 in the edge strips as routed
+       (``flow/quadrant/edge_abstract.py``, from its final DEF): each pin
+       with its own net's wiring there, the other nets' shapes as
+       obstructions, which the top also obstructs while it routes. The
+       top's final database carries the whole abstract, so that sign-off
+       judges the top against it. A window at each pin in a fully
+       obstructed strip (tried first) left 3,068 M6 spacing violations,
+       and the pins' own wiring as net-less obstructions (run r21) left 660
+       end-of-line violations.
      - Run r20: one LVS short, a top net on ``vault0_bank_closed[10]``'s
-       stub. Run r21: that short is gone from LVS; the stubs next to
-       each pin left 660 end-of-line violations in routing, against
-       obstructions that come off after it. Open: the stubs belong in the
-       pin's own geometry.
+       stub. Run r21: that short is gone from LVS; 660 end-of-line
+       violations against the pins' own wiring. On quadrant r15v the
+       abstract gives 382 of 384 M6 pins 586 shapes of their own wiring
+       and obstructs 31 other shapes. Run r22 (global route) is the first
+       on it.

@@ -872,11 +872,15 @@ budget by up to 346 ps.
      - M7
 
 The quadrant routes M1 to M6, and the top routes over it on M7 only. The
-quadrant's abstract obstructs M1 to M6, but the top's flow reads a copy without
-the M6 obstruction and obstructs M6 over each quadrant in its own database,
-0.5 um short of the west and east edges where the link and vault pins lie on
-M6. The global router blocks the layer above a macro's top obstruction, so with
-the full abstract M7 had no capacity over the quadrants (run r6).
+quadrant's abstract obstructs M1 to M5 over the whole quadrant and M6 up to
+0.5 um from the west and east edges, where the link and vault pins lie on M6.
+In those two strips the abstract draws M6 as it is routed: each pin carries
+the wiring of its own net that joins it there, and the other nets' wiring
+is obstructed. The top's flow reads a copy without any M6 obstruction and
+obstructs M6 over each quadrant in its own database instead, since the global
+router blocks the layer above a macro's top obstruction and with the whole
+abstract M7 had no capacity over the quadrants (run r6). The top's final
+database carries the whole abstract again.
 
 Resets
 ------

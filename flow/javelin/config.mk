@@ -101,10 +101,10 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_grt.tcl
 # Run r14's router spent 80 of its 209 minutes in iterations 18 to 64,
 # which took it from 5 violations to 3, so the top stops at 24
 export DETAILED_ROUTE_END_ITERATION = 24
-# Obstructions that stood for the quadrants' own edge wiring come off after routing
-export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/post_drt.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY = fakeregfile.*
 export ADDITIONAL_GDS = $(RESULTS_DIR)/quadrant_refs.gds
+# Final database on the quadrant's signed-off abstract
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/pre_final.tcl

@@ -35,14 +35,14 @@ foreach name $::quadrants {
     [expr {[$box xMax] - $pin_margin}] [$box yMax]
 }
 
-# Obstruct the quadrant's own M6 wiring inside those 0.5 um strips, which
-# the LEF does not show. In run r20 a top net dropped from M7 onto such a
-# wire 32 nm inside quadrant 1's east edge (vault0_bank_closed[10]'s, 0.128 um
-# from its pin), the one short of its sign-off. Obstructing the whole strip
-# but for a window at each pin (run r21) left 3,195 M6 spacing violations
-# after the first pass of detailed routing, against 160 with the strip open.
-set shapes_file [file join $::env(RESULTS_DIR) quadrant_m6.txt]
-exec python3 $::env(PROJECT_ROOT)/flow/javelin/quadrant_m6.py $::env(QUADRANT_RESULTS)/6_final.def 0.5 $shapes_file >@ stdout
+# Obstruct the other nets' M6 wiring of the quadrant inside those 0.5 um
+# strips, which its abstract lists (quadrant_m6.txt). Each pin's abstract
+# already carries the wiring of its own net there. In run r20 a top net
+# dropped from M7 onto such a wire 32 nm inside quadrant 1's east edge, the
+# one short of its sign-off. As net-less obstructions, the pins' own wires
+# (run r21) stood against the pins' ends: 660 end-of-line keep-out
+# violations to the end of detailed routing.
+set shapes_file $::env(QUADRANT_RESULTS)/quadrant_m6.txt
 set stream [open $shapes_file]
 set shapes [split [string trim [read $stream]] "\n"]
 close $stream
@@ -62,5 +62,5 @@ foreach name $::quadrants {
     }
     odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $x1}] $y1 [expr {[$box xMin] + $x2}] $y2
   }
-  puts "pre_grt: M6 obstructed over $name, with [llength $shapes] of its M6 shapes along the pin edges"
+  puts "pre_grt: M6 obstructed over $name, with [llength $shapes] of its other nets' M6 shapes along the pin edges"
 }

@@ -75,17 +75,25 @@ if {$corner == "slow"} {
 
   # Write the top's routing copy without the M6 obstruction. The global router
   # blocks the layer above a macro's top obstruction, which took M7 away over
-  # every quadrant (run r6). The top obstructs M6 over the quadrants itself.
-  set stream [open $lef]
-  set text [read $stream]
-  close $stream
-  set count [regsub {\n    LAYER M6 ;\n( +RECT [^\n]*\n)+} $text "\n" text]
-  if {$count != 1} {
-    error "abstract: $count M6 obstructions in $lef, expected one"
-  }
+  # every quadrant (run r6), so the top obstructs M6 over the quadrants
+  # itself. The routed views describe M6 along the pin edges as it is drawn:
+  # each pin with the wiring of its own net that joins it there, and the
+  # other nets' shapes as obstructions (also listed for the top).
   set routing_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_routing.lef
-  set stream [open $routing_lef w]
-  puts -nonewline $stream $text
-  close $stream
+  if {$::env(ABSTRACT_ODB) == "6_final.odb"} {
+    exec python3 $::env(PROJECT_ROOT)/flow/quadrant/edge_abstract.py $::env(RESULTS_DIR)/6_final.def 0.5 \
+      $lef $routing_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_m6.txt >@ stdout
+  } else {
+    set stream [open $lef]
+    set text [read $stream]
+    close $stream
+    set count [regsub {\n    LAYER M6 ;\n( +RECT [^\n]*\n)+} $text "\n" text]
+    if {$count != 1} {
+      error "abstract: $count M6 obstructions in $lef, expected one"
+    }
+    set stream [open $routing_lef w]
+    puts -nonewline $stream $text
+    close $stream
+  }
   puts "abstract: wrote $routing_lef"
 }

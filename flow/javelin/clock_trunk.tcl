@@ -25,8 +25,8 @@
 #
 # After the tree is built, trunk_balance adds delay stages until the taps
 # agree and the quadrants' registers and the band's are centred on each other.
-# Every trunk net gets a rule of double spacing, and of double width on M6
-# and M7 (trunk_rules says why not below).
+# Every trunk net gets a rule of double spacing, and the core clock's trunk
+# three times the width on M7 (trunk_rules says why).
 
 source $::env(PROJECT_ROOT)/flow/lib/die.tcl
 
@@ -61,6 +61,7 @@ set ::trunk_band_pull [expr {[info exists ::env(TRUNK_BAND_PULL)] ? $::env(TRUNK
 set ::trunk_keepout_clearance_um 4.0
 set ::trunk_halo_um 1.2
 set ::trunk_ndr trunk_2s_w7
+set ::trunk_leg_ndr trunk_2s
 # The quadrant's own skew at its registers (51.1 ps, run r10v), by which its
 # earliest register comes before the view's latest insertion
 set ::trunk_quadrant_skew_ps 50.0
@@ -914,18 +915,26 @@ proc trunk_fix {} {
   }
 }
 
-# Double spacing on every layer, three times the width on M7 alone. With
-# double width on every layer, the wide wires' joins to vias and to
-# default-width jogs broke the kit's rectangle-only rule: 388 of the 682
-# violations left after iteration 10 of run r15g's detailed routing were
-# "Rect Only" on trunk nets, on M2 to M5. With default width everywhere (run
-# r17), the long legs over the quadrants, which only M7 can carry, slowed: the
-# mux's output came 29.6 ps later and the quadrant pins 64 ps after it instead
-# of 113 ps (global route, against run r16). Double width on M6 and M7 (run
-# r20) broke the deck's width rules M6.W.3 and M7.W.3 at 50 shapes near the
-# mux, since the deck allows no width that is an even multiple of the
-# minimum, and the rectangle-only rule on M6 at three jogs of a scan clock
-# leg. Three times the minimum width is allowed, and only M7 carries it.
+# Double spacing on every layer, three times the width on M7 alone, for the
+# core clock's trunk and quadrant legs. With double width on every layer, the
+# wide wires' joins to vias and to default-width jogs broke the kit's
+# rectangle-only rule: 388 of the 682 violations left after iteration 10 of
+# run r15g's detailed routing were "Rect Only" on trunk nets, on M2 to M5.
+# With default width everywhere (run r17), the long legs over the quadrants,
+# which only M7 can carry, slowed: the mux's output came 29.6 ps later and the
+# quadrant pins 64 ps after it instead of 113 ps (global route, against run
+# r16). Double width on M6 and M7 (run r20) broke the deck's width rules
+# M6.W.3 and M7.W.3 at 50 shapes near the mux, since the deck allows no width
+# that is an even multiple of the minimum, and the rectangle-only rule on M6
+# at three jogs of a scan clock leg. Three times the minimum width is allowed,
+# and only M7 carries it.
+#
+# The source chains from the clock pins to the mux and the scan clock legs
+# get default width with double spacing. At three times the width (0.096 um,
+# which the kit spaces 0.072 um from its neighbours) a leg takes 3.75 M7
+# tracks, against 2.5, and over quadrant 1 run r21 left two pairs of such
+# legs and signals on one track, shorted, with V6 drops onto the quadrant's
+# supply pins. Neither sets the core clock's skew.
 proc trunk_rules {} {
   set block [ord::get_db_block]
   set ndr [$block findNonDefaultRule $::trunk_ndr]
@@ -933,13 +942,22 @@ proc trunk_rules {} {
     create_ndr -name $::trunk_ndr -spacing {*2} -width {M7 *3}
     set ndr [$block findNonDefaultRule $::trunk_ndr]
   }
+  set leg_ndr [$block findNonDefaultRule $::trunk_leg_ndr]
+  if {$leg_ndr == "NULL"} {
+    create_ndr -name $::trunk_leg_ndr -spacing {*2}
+    set leg_ndr [$block findNonDefaultRule $::trunk_leg_ndr]
+  }
   set count 0
+  set legs 0
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[regexp {^(cclk_trunk|cclk_band_feed|cclk_node|cclk_channel|cclk_south|cclk_north|cclk_margin|cclk_tap[0-9]+_delay|qclk_|cclk_a_chain|cclk_b_chain|sclk_chain|sclk_port|sclk_u_quadrant|cclk_band_delay)} $name]} {
+    if {[regexp {^(cclk_a_chain|cclk_b_chain|sclk_chain|sclk_port|sclk_u_quadrant)} $name]} {
+      $net setNonDefaultRule $leg_ndr
+      incr legs
+    } elseif {[regexp {^(cclk_trunk|cclk_band_feed|cclk_node|cclk_channel|cclk_south|cclk_north|cclk_margin|cclk_tap[0-9]+_delay|qclk_|cclk_band_delay)} $name]} {
       $net setNonDefaultRule $ndr
       incr count
     }
   }
-  puts "trunk: $count trunk nets on the rule $::trunk_ndr"
+  puts "trunk: $count trunk nets on the rule $::trunk_ndr, $legs source and scan clock legs on $::trunk_leg_ndr"
 }

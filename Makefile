@@ -5,7 +5,7 @@ JOBS ?= 8
 
 CELL_MODELS := build/cells/asap7_cells.v
 
-.PHONY: all cells model lint bench ci ci-function ci-flow ci-early signoff targets handoff clean
+.PHONY: all cells model lint bench ci ci-function ci-flow ci-early signoff javelin-flat-lists targets handoff clean
 
 all: ci
 
@@ -47,10 +47,13 @@ ci:
 # takes hours and runs outside CI. The quadrant's flow has the machine to
 # itself; its sign-off then runs on three cores beside the top's flow, which
 # takes the other twelve. The top is built with no prerequisite views, since
-# the quadrant's steps would otherwise run again under its sign-off.
+# the quadrant's steps would otherwise run again under its sign-off. The
+# routed top's first sign-off gives its closing ECO the parasitics and the
+# routing violations to mend; the ECO's variant is the one signed off and
+# handed off.
 SIGNOFF_OUT = build/signoff
 QUADRANT_FINAL = build/flow/quadrant/results/asap7/quadrant/$(FLOW_VARIANT)v
-JAVELIN_FINAL = build/flow/javelin/results/asap7/javelin/$(FLOW_VARIANT)
+JAVELIN_FINAL = build/flow/javelin/results/asap7/javelin/$(FLOW_VARIANT)e
 SIGNOFF_ALL_CPUS ?= 0-14
 SIGNOFF_ALL_THREADS ?= 14
 SIGNOFF_TOP_CPUS ?= 0-11
@@ -68,12 +71,42 @@ signoff: cells
 	wait $$quadrant || failed="$$failed quadrant"; \
 	tail -3 $(SIGNOFF_OUT)/quadrant.log; \
 	if [[ "$$failed" != *javelin-flow* ]]; then \
-	  signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/javelin \
+	  signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT) -D quadrant_variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/javelin.routed \
+	    -j $(SIGNOFF_ALL_THREADS); \
+	  $(MAKE) javelin-flat-lists JAVELIN_FLAT_SIGNOFF=$(SIGNOFF_OUT)/javelin.routed || failed="$$failed javelin-flat-lists"; \
+	  $(MAKE) javelin-eco QUADRANT_VARIANT=$(FLOW_VARIANT)v JAVELIN_ECO_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/javelin.routed \
+	    JAVELIN_ECO_SWAPS=$(CURDIR)/$(JAVELIN_FLAT_LISTS)/swaps.txt JAVELIN_ECO_HOLD_PINS=$(CURDIR)/$(JAVELIN_FLAT_LISTS)/hold_pins.txt \
+	    FLOW_CPUS=$(SIGNOFF_ALL_CPUS) FLOW_THREADS=$(SIGNOFF_ALL_THREADS) || failed="$$failed javelin-eco"; \
+	fi; \
+	if [[ "$$failed" != *javelin* ]]; then \
+	  signoff run signoff/javelin.toml -D variant=$(FLOW_VARIANT)e -D quadrant_variant=$(FLOW_VARIANT)v --out $(SIGNOFF_OUT)/javelin \
 	    -j $(SIGNOFF_ALL_THREADS) || failed="$$failed javelin"; \
 	fi; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) targets || failed="$$failed targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
+
+# Lists for the top's closing ECO from flat timing of its first sign-off:
+# the hold misses at FF in every mode, and the sizes of the top's drivers
+# for setup at SS (flow/javelin/flat_sizing.tcl). Both scripts exit 1 while
+# misses remain, which is expected here, so the target fails only on an
+# error line or a missing list.
+JAVELIN_FLAT_SIGNOFF ?= $(SIGNOFF_OUT)/javelin.routed
+JAVELIN_FLAT_LISTS = $(SIGNOFF_OUT)/flat.routed
+javelin-flat-lists:
+	@rm -rf $(JAVELIN_FLAT_LISTS) && mkdir -p $(JAVELIN_FLAT_LISTS)
+	@JAVELIN_DIR=$(JAVELIN_FLAT_SIGNOFF) TARGET_CORNER=FF FLAT_ENDPOINTS=$(JAVELIN_FLAT_LISTS)/endpoints \
+	  sta -threads $(TARGET_THREADS) -no_init -exit scripts/targets/flat_timing.tcl > $(JAVELIN_FLAT_LISTS)/hold.log 2>&1 & hold=$$!; \
+	JAVELIN_DIR=$(JAVELIN_FLAT_SIGNOFF) FLAT_SIZING_OUT=$(JAVELIN_FLAT_LISTS)/swaps.txt \
+	  sta -threads $(TARGET_THREADS) -no_init -exit flow/javelin/flat_sizing.tcl > $(JAVELIN_FLAT_LISTS)/sizing.log 2>&1; \
+	wait $$hold; \
+	tail -5 $(JAVELIN_FLAT_LISTS)/hold.log $(JAVELIN_FLAT_LISTS)/sizing.log; \
+	if grep -q "ERROR" $(JAVELIN_FLAT_LISTS)/hold.log $(JAVELIN_FLAT_LISTS)/sizing.log || [ ! -f $(JAVELIN_FLAT_LISTS)/swaps.txt ] || \
+	  ! grep -q "^flat: \(PASS\|FAIL\)" $(JAVELIN_FLAT_LISTS)/hold.log; then \
+	  echo "javelin-flat-lists: flat timing did not run to the end"; exit 1; \
+	fi; \
+	cat $(JAVELIN_FLAT_LISTS)/endpoints.*.FF.hold > $(JAVELIN_FLAT_LISTS)/hold_pins.txt 2>/dev/null || true; \
+	echo "javelin-flat-lists: $$(wc -l < $(JAVELIN_FLAT_LISTS)/swaps.txt) swaps, $$(wc -l < $(JAVELIN_FLAT_LISTS)/hold_pins.txt) hold endpoints"
 
 # The project's own checks of the targets that the command does not measure,
 # on the sign-off runs' folders. Every check runs, and the target fails if

@@ -185,20 +185,44 @@ javelin-final: javelin-route
 	@klayout -zz -r flow/picture.py -rd level=javelin -rd results=$(call flow_results,javelin) \
 	  -rd gds=$(call flow_results,javelin)/6_final.gds -rd png=$(FLOW_BUILD)/javelin_final.png
 
-# Closing ECO on the routed top, in a variant of its own: slew, setup and hold
-# repaired in f1 on sign-off's own extraction at SS and FF
-# (flow/lib/eco.tcl), the touched nets routed again, then the final database
-# and GDS. It runs after the top's first sign-off, whose parasitics it reads.
+# Closing ECO on the routed top, in a variant of its own: register clock
+# slew, slew, setup and hold repaired in f1 on sign-off's own extraction at SS
+# and FF (flow/lib/eco.tcl), the nets of sign-off's routing violations and
+# the touched nets routed again, then the final database and GDS. It runs
+# after the top's first sign-off, whose parasitics and routing violations it
+# reads.
 JAVELIN_ECO_VARIANT = $(FLOW_VARIANT)e
 JAVELIN_ECO_RESULTS = $(FLOW_BUILD)/javelin/results/asap7/javelin/$(JAVELIN_ECO_VARIANT)
-JAVELIN_ECO_PARASITICS ?= $(CURDIR)/build/signoff/javelin/parasitics
+JAVELIN_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/javelin
+JAVELIN_ECO_PARASITICS ?= $(JAVELIN_ECO_SIGNOFF)/parasitics
+# Register clock slew is judged at TT against 60 ps. On run r21 the worst
+# register clock pins read 60.5 ps at TT and 74.7 ps at SS with sign-off's
+# parasitics (the same leaf net, 1.235 times), so 68 ps at SS stands for
+# 55 ps at TT, a 5 ps margin.
+JAVELIN_ECO_CLOCK_SLEW_SLOW = 68
+# The trunk's long legs whose rule, three times the width on M7 with double
+# spacing, takes 3.75 M7 tracks; default width with double spacing takes 2.5.
+# Over the quadrants, where M7 is the only free layer, run r21 left shorts
+# on such legs. Those legs that sign-off's routing check names are routed
+# again on the lighter rule.
+JAVELIN_ECO_LIGHT_NETS = sclk_u_quadrant* sclk_chain* cclk_a_chain* cclk_b_chain*
+# Sizes and hold buffers from flat timing, where it is run: swaps from
+# flow/javelin/flat_sizing.tcl, and the pins of the hold misses that
+# scripts/targets/flat_timing.tcl lists (FLAT_ENDPOINTS) with their deficits.
+# The setup floor keeps 60 ps for the views' missing derate and input slew
+# (58.4 ps on run r21's worst lane path).
+JAVELIN_ECO_SWAPS ?=
+JAVELIN_ECO_HOLD_PINS ?=
 javelin-eco:
 	@mkdir -p $(JAVELIN_ECO_RESULTS)
 	@cp $(addprefix $(call flow_results,javelin)/,1_2_yosys.v 1_synth.sdc scan_chains.txt bumps.toml outline.txt) $(JAVELIN_ECO_RESULTS)/
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),run FLOW_VARIANT=$(JAVELIN_ECO_VARIANT) $(JAVELIN_TREE_VT) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_9_eco ECO_SOURCE=$(call flow_results,javelin) \
 	  ECO_SDC=$(CURDIR)/constraints/javelin_f1.sdc ECO_SPEF_SLOW=$(JAVELIN_ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(JAVELIN_ECO_PARASITICS)/FF.spef \
-	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10),$@)
+	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW_SLOW=$(JAVELIN_ECO_CLOCK_SLEW_SLOW) \
+	  ECO_VIOLATIONS=$(JAVELIN_ECO_SIGNOFF)/routing/violations.txt ECO_LIGHT_RULE=trunk_2s \
+	  ECO_LIGHT_RULE_NETS="$(JAVELIN_ECO_LIGHT_NETS)" ECO_SWAPS=$(JAVELIN_ECO_SWAPS) \
+	  ECO_HOLD_PINS=$(JAVELIN_ECO_HOLD_PINS) ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_FLAT_HOLD_MARGIN=5 ECO_HOLD_SETUP_FLOOR=60),$@)
 	@klayout -zz -r flow/javelin/quadrant_gds.py -rd in_gds=$(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_VARIANT)/6_final.gds \
 	  -rd kit="$(JAVELIN_KIT_GDS)" -rd out_gds=$(JAVELIN_ECO_RESULTS)/quadrant_refs.gds
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),FLOW_VARIANT=$(JAVELIN_ECO_VARIANT) $(JAVELIN_TREE_VT) do-finish do-gds),$@ final)

@@ -42,6 +42,121 @@ foreach net [$block getNets] {
 # Repair slew, then setup and hold, among the routes
 remove_fillers
 global_route -start_incremental
+
+# Register clock slew: sign-off judges it at TT, which this session does not
+# load, so the limit is given at the slow corner (ECO_CLOCK_SLEW_SLOW, ps).
+# The driver of each clock net with a register clock pin over it is sized up
+# one step in its own family and threshold.
+set clock_upsized 0
+if {[info exists ::env(ECO_CLOCK_SLEW_SLOW)]} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+             INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew == "" || $slew <= $::env(ECO_CLOCK_SLEW_SLOW)} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    puts [format "eco: clock pin %s slew %.1f ps, driver %s" [get_full_name $pin] $slew [get_full_name $driver]]
+    lappend drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((?:BUF|INV)x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+      error "eco: clock driver $name is a $master, which this step does not size"
+    }
+    set family [string range $size 0 2]
+    set steps [lsearch -all -inline -glob $sizes ${family}*]
+    set next [lindex $steps [expr {[lsearch $steps $size] + 1}]]
+    if {$next == ""} {
+      error "eco: clock driver $name is already the largest $family"
+    }
+    replace_cell $name $next$suffix
+    puts "eco: clock driver $name from $master to $next$suffix"
+    incr clock_upsized
+  }
+  puts "eco: $clock_upsized clock drivers sized up"
+}
+
+# Apply the sizes that flat timing asks for (ECO_SWAPS, "INSTANCE MASTER" a
+# line), which the repair below can't see through a partition's view
+if {[info exists ::env(ECO_SWAPS)] && $::env(ECO_SWAPS) != ""} {
+  set stream [open $::env(ECO_SWAPS)]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set swapped 0
+  foreach line $lines {
+    if {[llength $line] != 2} {
+      error "eco: unparsed swap line: $line"
+    }
+    lassign $line name master
+    if {[$block findInst $name] == "NULL" || [[ord::get_db] findMaster $master] == "NULL"} {
+      error "eco: no instance or master for swap line: $line"
+    }
+    replace_cell $name $master
+    incr swapped
+  }
+  puts "eco: $swapped cells sized for flat timing from $::env(ECO_SWAPS)"
+}
+
+# Delay the paths that flat timing finds short of hold (ECO_HOLD_PINS, the
+# failing endpoints that scripts/targets/flat_timing.tcl lists, "SLACK_PS
+# PIN ENDPOINT" a line, PIN being the top-level pin where the path enters a
+# partition or ends). A partition's view holds no derate, so this session
+# doesn't see those misses. Buffers of ECO_HOLD_CELL go in ahead of each pin
+# until its hold slack here has risen by the worst deficit there and
+# ECO_FLAT_HOLD_MARGIN, and the step fails where setup slack would fall under
+# ECO_HOLD_SETUP_FLOOR.
+if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) != ""} {
+  set stream [open $::env(ECO_HOLD_PINS)]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set deficits [dict create]
+  foreach line $lines {
+    if {$line == ""} {
+      continue
+    }
+    if {[llength $line] != 3 || ![string is double [lindex $line 0]] || [string match */? [lindex $line 1]]} {
+      error "eco: unparsed hold line: $line"
+    }
+    lassign $line slack name
+    set deficit [expr {-$slack}]
+    if {![dict exists $deficits $name] || [dict get $deficits $name] < $deficit} {
+      dict set deficits $name $deficit
+    }
+  }
+  set inserted 0
+  dict for {name deficit} $deficits {
+    set object [get_pins -quiet $name]
+    if {$object == {}} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object == {}} {
+      error "eco: no pin or port $name of the hold list"
+    }
+    set start [get_property $object slack_min]
+    set target [expr {$start + $deficit + $::env(ECO_FLAT_HOLD_MARGIN)}]
+    set count 0
+    while {[get_property $object slack_min] < $target} {
+      if {$count == 8} {
+        error "eco: $name still short of hold after $count buffers"
+      }
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $name] \
+        -buffer_name flat_hold_$::env(FLOW_VARIANT)_$inserted -net_name flat_hold_net_$::env(FLOW_VARIANT)_$inserted
+      incr count
+      incr inserted
+      if {[get_property $object slack_max] < $::env(ECO_HOLD_SETUP_FLOOR)} {
+        error "eco: $name falls to [get_property $object slack_max] ps of setup slack after $count hold buffers"
+      }
+    }
+    puts [format "eco: %s hold slack %.1f to %.1f ps with %d buffers, for %.1f ps short in flat timing" \
+      $name $start [get_property $object slack_min] $count $deficit]
+  }
+  puts "eco: $inserted hold buffers for flat timing from $::env(ECO_HOLD_PINS)"
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
@@ -121,6 +236,65 @@ foreach inst [lsort -unique $neighbours] {
       incr touched
     }
   }
+}
+
+# Route again every net of a violation in sign-off's routing check
+# (ECO_VIOLATIONS, its violations list: "RULE/LAYER: NET and NET at X Y um").
+# Trunk nets among them that match a pattern of ECO_LIGHT_RULE_NETS (globs)
+# are given the rule ECO_LIGHT_RULE: default width, double spacing. Every line must parse and
+# every named net must exist.
+set rerouted 0
+if {[info exists ::env(ECO_VIOLATIONS)] && $::env(ECO_VIOLATIONS) != ""} {
+  set stream [open $::env(ECO_VIOLATIONS)]
+  set lines [split [read $stream] \n]
+  close $stream
+  set names {}
+  foreach line $lines {
+    if {[string trim $line] == ""} {
+      continue
+    }
+    if {![regexp {^[^:]+/[^:/]+: (.*) at -?[0-9.]+ -?[0-9.]+ um$} $line -> objects]} {
+      error "eco: unparsed violation line: $line"
+    }
+    foreach name [split [string map {" and " "\n"} $objects] \n] {
+      if {$name ni {obstruction: VDD VSS}} {
+        lappend names $name
+      }
+    }
+  }
+  set light_ndr "NULL"
+  if {[info exists ::env(ECO_LIGHT_RULE)]} {
+    set light_ndr [$block findNonDefaultRule $::env(ECO_LIGHT_RULE)]
+    if {$light_ndr == "NULL"} {
+      create_ndr -name $::env(ECO_LIGHT_RULE) -spacing {*2}
+      set light_ndr [$block findNonDefaultRule $::env(ECO_LIGHT_RULE)]
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net == "NULL"} {
+      error "eco: no net $name of the violations list"
+    }
+    set light 0
+    foreach pattern [expr {$light_ndr == "NULL" ? {} : $::env(ECO_LIGHT_RULE_NETS)}] {
+      if {[string match $pattern $name]} {
+        set light 1
+      }
+    }
+    if {$light} {
+      $net setNonDefaultRule $light_ndr
+      puts "eco: $name on the rule $::env(ECO_LIGHT_RULE)"
+    }
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets of the violations list routed again"
 }
 
 set added [llength [lmap inst [$block getInsts] {expr {[dict exists $masters [$inst getName]] ? [continue] : 1}}]]

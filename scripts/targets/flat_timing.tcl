@@ -281,5 +281,30 @@ foreach check [dict get $corner_checks $corner] {
   puts [format "flat: worst %s %s %.1f ps at %s from %s" $mode $check $worst \
     [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
   puts "flat: row [list $mode $corner $check $worst $tns $failing]"
+
+  # List the failing endpoints where asked, each with the top-level pin at
+  # which its path enters a quadrant, or the endpoint itself
+  if {[info exists env(FLAT_ENDPOINTS)] && $env(FLAT_ENDPOINTS) != "" && $failing > 0} {
+    set file $env(FLAT_ENDPOINTS).$mode.$corner.$check
+    set stream [open $file w]
+    foreach path [find_timing_paths -path_delay $side -group_path_count $failing -endpoint_path_count 1 -slack_max 0] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set entry $endpoint
+      set outside ""
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {![regexp {^(u_quadrant[0-9])/} $name -> copy]} {
+          set outside $name
+        } elseif {$outside != ""} {
+          set net [get_full_name [get_nets -of_objects [get_property $point pin]]]
+          set entry [expr {[get_pins -quiet $net] != {} ? $net : "$copy/?"}]
+          break
+        }
+      }
+      puts $stream [format "%.1f %s %s" [expr {[get_property $path slack] * 1e12}] $entry $endpoint]
+    }
+    close $stream
+    puts "flat: $failing failing $check endpoints listed in $file"
+  }
 }
 puts "flat: session $mode $corner finished"

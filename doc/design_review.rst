@@ -560,3 +560,18 @@ tree of run r15 (quadrant views of run r15v) unless a row says otherwise.
        abstract gives 382 of 384 M6 pins 586 shapes of their own wiring
        and obstructs 31 other shapes. Run r22 (global route) is the first
        on it.
+   * - K15
+     - The quadrant's Liberty views are optimistic at the pins: the arcs
+       that ``write_timing_model`` writes keep no OCV derate and are scalar
+       at 0 ps of input slew, so the top's repair and sign-off read the
+       crossbar lanes into the quadrants better than they are.
+     - high
+     - Flat timing sizes the top's drivers and lists hold misses for the
+       closing ECO (``flow/javelin/flat_sizing.tcl``); the views are to
+       carry the derate and a stated input slew with a matching transition
+       limit.
+     - Run r21: -8.3 ps on the view, -66.7 ps flat on the same lane path
+       (derate 39.9 ps, input slew 27.5 ps, clock pin slew -9.7 ps); flat
+       f1 SS -67.4 ps on 338 endpoints, -9.1 ps on 10 after 155 swaps (a
+       flat what-if, not yet routed). The derated views are not written
+       yet.

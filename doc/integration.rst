@@ -58,8 +58,12 @@ them against ``MANIFEST.txt`` of the views that you receive.
      - bf473ad
    * - ``quadrant.lef``
      - quadrant abstract, signal pins on M4, M5 and M6, supply pins on M6,
-       M1 to M6 obstructed
-     - ``write_abstract_lef`` on the quadrant's final database
+       M1 to M5 obstructed, M6 obstructed but for 0.5 um strips along the
+       west and east edges, where each M6 pin carries the wiring of its own
+       net and the other nets' wiring is obstructed (from commit 2da527c;
+       the release's views are written so)
+     - ``write_abstract_lef`` on the quadrant's final database, then
+       ``flow/quadrant/edge_abstract.py``
      - r15v
      - b0392f9
    * - ``quadrant_slow.lib``, ``_typical.lib``, ``_fast.lib``

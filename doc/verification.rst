@@ -1453,6 +1453,25 @@ together on three cores, and at most 6.2 GB.
 ``TARGET_CORNER`` and ``TARGET_MODE`` restrict the run to one corner or one
 mode, and the verdict then covers only the rows that they select.
 
+With ``FLAT_ENDPOINTS`` set to a path prefix, each session also writes its
+failing endpoints to ``PREFIX.MODE.CORNER.CHECK``, one line each with the slack
+in ps, the top-level pin at which the path enters a quadrant (or the endpoint
+itself where the path ends in the top) and the endpoint. The top's closing ECO
+reads the FF hold lists of every mode and delays the paths at those pins.
+
+Flat timing finds misses that the top's own timing on the quadrant's view
+does not, because ``write_timing_model`` keeps no OCV derate and writes
+scalar arcs at 0 ps of input slew. On run r21 the worst lane path into
+``u_quadrant2/desc_in_data[439]`` reads -8.3 ps on the view and -66.7 ps flat:
+39.9 ps of derate, 27.5 ps of input slew (92.8 ps at the pin) and -9.7 ps for
+the slew of the quadrant's clock pin. ``flow/javelin/flat_sizing.tcl`` sizes
+the top's drivers on the flat paths at SS, one drive step at a time in their
+own family, and checks hold at FF in ``f1`` and ``shift``. Its list of swaps is
+the ECO's other input. On run r21 it took setup from -67.4 ps on 338
+endpoints to -9.1 ps on 10 with 155 swaps in about 17 minutes, and made no
+hold endpoint negative. Given a folder without parasitics it stopped with
+``ERROR`` and wrote no list.
+
 .. code-block:: sh
 
    sta -threads 3 -no_init -exit scripts/targets/flat_timing.tcl

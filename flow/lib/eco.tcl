@@ -92,10 +92,14 @@ if {[info exists ::env(ECO_SWAPS)] && $::env(ECO_SWAPS) != ""} {
       error "eco: unparsed swap line: $line"
     }
     lassign $line name master
-    if {[$block findInst $name] == "NULL" || [[ord::get_db] findMaster $master] == "NULL"} {
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst == "NULL" || [[ord::get_db] findMaster $master] == "NULL"} {
       error "eco: no instance or master for swap line: $line"
     }
-    replace_cell $name $master
+    replace_cell [$inst getName] $master
     incr swapped
   }
   puts "eco: $swapped cells sized for flat timing from $::env(ECO_SWAPS)"
@@ -107,8 +111,8 @@ if {[info exists ::env(ECO_SWAPS)] && $::env(ECO_SWAPS) != ""} {
 # partition or ends). A partition's view holds no derate, so this session
 # doesn't see those misses. Buffers of ECO_HOLD_CELL go in ahead of each pin
 # until its hold slack here has risen by the worst deficit there and
-# ECO_FLAT_HOLD_MARGIN, and the step fails where setup slack would fall under
-# ECO_HOLD_SETUP_FLOOR.
+# ECO_FLAT_HOLD_MARGIN. A pin whose setup slack would fall under
+# ECO_HOLD_SETUP_FLOOR keeps no buffer and is named.
 if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) != ""} {
   set stream [open $::env(ECO_HOLD_PINS)]
   set lines [split [string trim [read $stream]] \n]
@@ -128,6 +132,7 @@ if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) != ""} {
     }
   }
   set inserted 0
+  set short {}
   dict for {name deficit} $deficits {
     set object [get_pins -quiet $name]
     if {$object == {}} {
@@ -143,18 +148,32 @@ if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) != ""} {
       if {$count == 8} {
         error "eco: $name still short of hold after $count buffers"
       }
-      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $name] \
-        -buffer_name flat_hold_$::env(FLOW_VARIANT)_$inserted -net_name flat_hold_net_$::env(FLOW_VARIANT)_$inserted
-      incr count
+      set buffer [get_full_name [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $name] \
+        -buffer_name flat_hold_$::env(FLOW_VARIANT)_$inserted -net_name flat_hold_net_$::env(FLOW_VARIANT)_$inserted]]
       incr inserted
       if {[get_property $object slack_max] < $::env(ECO_HOLD_SETUP_FLOOR)} {
-        error "eco: $name falls to [get_property $object slack_max] ps of setup slack after $count hold buffers"
+        # Take the buffer out again and leave the pin short of hold. With a
+        # name that matches nothing remove_buffers strips every buffer, so
+        # check both ways.
+        if {[$block findInst $buffer] == "NULL"} {
+          error "eco: hold buffer $buffer not found"
+        }
+        set before [llength [$block getInsts]]
+        remove_buffers $buffer
+        if {[llength [$block getInsts]] != $before - 1} {
+          error "eco: removing $buffer took [expr {$before - [llength [$block getInsts]]}] cells"
+        }
+        incr inserted -1
+        lappend short $name
+        break
       }
+      incr count
     }
-    puts [format "eco: %s hold slack %.1f to %.1f ps with %d buffers, for %.1f ps short in flat timing" \
-      $name $start [get_property $object slack_min] $count $deficit]
+    puts [format "eco: %s hold slack %.1f to %.1f ps with %d buffers, for %.1f ps short in flat timing%s" \
+      $name $start [get_property $object slack_min] $count $deficit \
+      [expr {$name in $short ? ", left short: setup slack would fall under $::env(ECO_HOLD_SETUP_FLOOR) ps" : ""}]]
   }
-  puts "eco: $inserted hold buffers for flat timing from $::env(ECO_HOLD_PINS)"
+  puts "eco: $inserted hold buffers for flat timing from $::env(ECO_HOLD_PINS), [llength $short] pins left short of hold"
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
@@ -299,6 +318,12 @@ if {[info exists ::env(ECO_VIOLATIONS)] && $::env(ECO_VIOLATIONS) != ""} {
 
 set added [llength [lmap inst [$block getInsts] {expr {[dict exists $masters [$inst getName]] ? [continue] : 1}}]]
 puts "eco: $added instances added, $touched nets to route again"
+# Stop before routing where only the edits are wanted
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) == 1} {
+  orfs_write_db $::env(RESULTS_DIR)/5_9_eco_edits.odb
+  puts "eco: dry run, edits written to 5_9_eco_edits.odb without routing"
+  exit 0
+}
 global_route -end_incremental
 
 # Route the touched nets and fill again. The router can stop on a pin without

@@ -301,7 +301,7 @@ foreach check [dict get $corner_checks $corner] {
           break
         }
       }
-      puts $stream [format "%.1f %s %s" [expr {[get_property $path slack] * 1e12}] $entry $endpoint]
+      puts $stream [format "%.1f %s %s" [get_property $path slack] $entry $endpoint]
     }
     close $stream
     puts "flat: $failing failing $check endpoints listed in $file"

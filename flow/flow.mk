@@ -125,13 +125,17 @@ quadrant-eco-hold: quadrant-eco
 	@rm -f $(addprefix $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_HOLD_ECO_VARIANT)/,quadrant.lef quadrant_routing.lef)
 	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),FLOW_VARIANT=$(QUADRANT_HOLD_ECO_VARIANT) $(QUADRANT_ECO_VT) do-finish do-gds),$@ final)
 
-# Views of the routed quadrant after its ECO for the top, one session a corner
+# Views of the routed quadrant after its ECO for the top, one session a
+# corner, the three side by side: each spends most of its time in the
+# derated search
 quadrant-views: quadrant-eco
-	@for corner in slow fast typical; do \
+	@pids=""; for corner in slow fast typical; do \
 	  $(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) $(QUADRANT_ECO_VT) CORNERS=$$corner ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_SDC=$(QUADRANT_ABSTRACT_SDC) ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=$(QUADRANT_ECO_RESULTS)/6_final.spef \
-	    RUN_SCRIPT=$(CURDIR)/flow/quadrant/abstract.tcl RUN_LOG_NAME_STEM=6_9_views_$$corner) || exit 1; \
-	done
+	    RUN_SCRIPT=$(CURDIR)/flow/quadrant/abstract.tcl RUN_LOG_NAME_STEM=6_9_views_$$corner) \
+	    > $(QUADRANT_ECO_RESULTS)/views_$$corner.out 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	tail -n 2 $(QUADRANT_ECO_RESULTS)/views_*.out; exit $$failed
 
 # Views of the quadrant with its tree, which let the top start before the
 # quadrant is routed

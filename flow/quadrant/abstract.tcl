@@ -23,9 +23,31 @@ if {$::env(ABSTRACT_ODB) == "3_place.odb"} {
   set_propagated_clock [all_clocks]
 }
 
+# Write the setup checks of the views from the tree on at these transitions
+# of the data pin (ps), up to the design's slew limit, so that the top
+# interpolates at its own edge. The points are closer below 100 ps, where
+# the checks bend most. Hold checks take the fastest edge.
+set setup_transitions {10 40 100 180 320}
+if {$::env(ABSTRACT_ODB) != "3_place.odb"} {
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]] && [get_name $port] != "sclk"} {
+      lappend data_inputs $port
+    }
+  }
+  set_input_transition -max [lindex $setup_transitions 0] $data_inputs
+  set_input_transition -min 0 $data_inputs
+}
+
 set corner $::env(ABSTRACT_CORNER)
 set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
+
+# Derate the arcs of the views from the tree on. The search takes minutes a
+# corner, so the placed view, which CI writes, stays as written.
+if {$::env(ABSTRACT_ODB) != "3_place.odb"} {
+  source $::env(PROJECT_ROOT)/flow/quadrant/derate_view.tcl
+}
 
 # The placed view carries no insertion, but write_timing_model still gives its
 # clock pins clock tree paths through the unbuffered clock nets (cclk 322 ps,

@@ -566,12 +566,15 @@ tree of run r15 (quadrant views of run r15v) unless a row says otherwise.
        at 0 ps of input slew, so the top's repair and sign-off read the
        crossbar lanes into the quadrants better than they are.
      - high
-     - Flat timing sizes the top's drivers and lists hold misses for the
-       closing ECO (``flow/javelin/flat_sizing.tcl``); the views are to
-       carry the derate and a stated input slew with a matching transition
-       limit.
-     - Run r21: -8.3 ps on the view, -66.7 ps flat on the same lane path
-       (derate 39.9 ps, input slew 27.5 ps, clock pin slew -9.7 ps); flat
-       f1 SS -67.4 ps on 338 endpoints, -9.1 ps on 10 after 155 swaps (a
-       flat what-if, not yet routed). The derated views are not written
-       yet.
+     - The routed views take their checks from a derated search, setup as
+       a table over the data pin's transition (10 to 320 ps), hold at the
+       fastest edge (``flow/quadrant/derate_view.tcl``). Flat timing also
+       sizes the top's drivers and lists hold misses for the closing ECO
+       (``flow/javelin/flat_sizing.tcl``).
+     - Run r21: -8.3 ps on the old view, -66.7 ps flat on the same lane
+       path (derate 39.9 ps, input slew 27.5 ps, clock pin slew -9.7 ps),
+       -75.3 ps on the derated view; flat f1 SS -67.4 ps on 338 endpoints,
+       -9.1 ps on 10 after 155 swaps (a flat what-if, not routed). Open:
+       the views' clock pins keep a 0 ps edge (about 9 ps pessimistic),
+       and a view written in F1 cannot show shift-mode arcs such as the
+       hold at ``link0_ready``.

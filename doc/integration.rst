@@ -67,9 +67,11 @@ them against ``MANIFEST.txt`` of the views that you receive.
      - r15v
      - b0392f9
    * - ``quadrant_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - quadrant timing view at SS, TT and FF, mode F1
+     - quadrant timing view at SS, TT and FF, mode F1; from commit dfb1358
+       its setup and hold checks carry the 5% OCV derate, and each setup
+       check is a table over the data pin's transition (10 to 320 ps)
      - ``write_timing_model`` on the quadrant's final database with the
-       flow's own parasitics
+       flow's own parasitics, then ``flow/quadrant/derate_view.tcl``
      - r15v
      - b0392f9
    * - ``javelin.lef``

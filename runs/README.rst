@@ -394,6 +394,18 @@ tree and global-route parasitics. They are not sign-off figures.
      - 0 (1,241 s, 12 threads)
      - 678 (660 end-of-line keep-out against the quadrants' edge-wiring obstructions, removed after routing; 18 others)
      - as r14
+   * - r22
+     - javelin
+     - as r21 (RTL of bbfc18f); fresh synthesis on quadrant r15w (r15v with the edge abstract); flow of commits 2da527c and a7df65a
+     - detailed routing, 24 iterations, 2 h 48 min at 12 threads, peak 33.1 GB; final and GDS (330 s); sign-off of macros, routing and LVS only
+     - 6,848 and 908 hold buffers
+     - see the record
+     - flow +48.1 at global route
+     - 0.0 at global route
+     - flow +14.9 ps at global route
+     - 0 (1,649 s, 3 threads)
+     - 3 (spacing to the keep-out's obstruction at its west edge, 2 M2 and 1 M6); sign-off: macros and LVS clean, routing the same 3
+     - as r14
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
@@ -407,5 +419,6 @@ r15 and the top's clock trunk (experiments x1 to x6, r15a to r15f, run r15)"
 grid, pin stage and shift constraints (experiments p0 to p2, runs r15g
 routing and r16)" (run r16, the grid experiments and the detailed routing of
 run r15g) and "Routing hotspots, band outliers and repair at global route
-(runs r17 to r20)" (runs r17 to r20) and "Run r21: fresh synthesis, run
-r20's sign-off misses at their causes" (run r21).
+(runs r17 to r20)" (runs r17 to r20), "Run r21: fresh synthesis, run
+r20's sign-off misses at their causes" (run r21) and "Run r22: the quadrant's
+edge abstract, lighter trunk legs and flat timing" (runs r21e and r22).

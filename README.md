@@ -8,11 +8,11 @@ streamed from 32 SRAM buffers. The die is four copies of the hardened partition
 `quadrant` and the top level `javelin`, closed in three modes (`f1`, `f2`,
 `shift`).
 
-![The routed top level of run r21: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r21_javelin_routed.png)
+![The routed top level of run r22: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r22_javelin_routed.png)
 
-The picture is the routed top of run r21 (flow of commit 1018819) on
-quadrant r15v, streamed to GDS, from the run record "Run r21: fresh
-synthesis, run r20's sign-off misses at their causes" in `runs/`.
+The picture is the routed top of run r22 (flow of commit a7df65a) on
+quadrant r15w, streamed to GDS, from the run record "Run r22: the quadrant's
+edge abstract, lighter trunk legs and flat timing" in `runs/`.
 
 ## Targets and results
 
@@ -40,13 +40,13 @@ synthesis, run r20's sign-off misses at their causes" in `runs/`.
 | quadrant setup and hold, f1, f2, shift | met | setup +9.9 ps, hold +2.6 ps | quadrant sign-off, run r15v |
 | quadrant slew | 320 ps | met | quadrant sign-off (electrical), run r15v |
 | top setup and hold | met | setup **-8.3 ps** f1 SS (3 of 30,802 endpoints, crossbar lane into quadrant 2's `desc_in_data`); hold, f2 and shift met (run r21); run r20: -84.2 ps on 153; run r14: -287.0 ps setup, -28.3 ps hold | top sign-off, runs r21, r20 and r14 |
-| flat timing across the hierarchy | met | run r20 with r15v, all twelve rows (commit f339d39): setup **-133.5 ps** f1 SS (551 endpoints, a crossbar lane into quadrant 2's vault queue), +37.9 ps f2 and shift; hold met at SS, TT and FF in f1 and f2 (+3.3 ps at FF), and in shift at SS and TT, **-10.2 ps** in shift at FF (10 endpoints, `link0_ready`); run r21 not finished in this session; run r14 with r10v: setup -328.3 ps f1 SS | `scripts/targets/flat_timing.tcl` |
+| flat timing across the hierarchy | met | run r21 with r15v, all twelve rows: setup **-67.4 ps** f1 SS (338 endpoints, crossbar lanes into the quadrants), hold at FF **-4.4 ps** f1, **-4.5 ps** f2 (5 endpoints), **-19.9 ps** shift (57); the other eight rows met. Cause: the quadrant's views held no derate (design review K15); derated views now read -75.3 ps on r21's worst lane path; a flat sizing what-if on r21 reaches -9.1 ps on 10 endpoints; no routed run has both yet | `scripts/targets/flat_timing.tcl`, `flow/javelin/flat_sizing.tcl`, run r21 |
 | top slew | 320 ps | **423.5 ps** at 28 pins (SS), 6 at TT and FF (run r21); 468.3 ps at 86 pins (run r20); 673.6 ps at 159 pins (run r14) | top sign-off, runs r21, r20 and r14 |
 | quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 276.8 ps, 67.2 ps | `scripts/targets/clock_targets.tcl`, run r15v routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 223.6 ps, 25.7 ps | same |
 | CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | routed: 551.7 ps from cclk_a, 553.6 ps from cclk_b, skew 88.4 ps (run r21 with r15v); 557.4, 559.0 and 99.0 ps (run r20); 826.2 ps and 264.4 ps (run r14) | `scripts/targets/clock_targets.tcl`, runs r21, r20 and r14 |
 | static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.298% VDD, 0.312% VSS (run r15v); top 1.55% VDD, 2.11% VSS (run r21; 1.81% and 2.00% in run r20); sum 1.85% and 2.42%; each SRAM at 7.98 mW as the locked limits count it; run r14 had 2.815% and a sum of 3.150% | sign-off ir, `scripts/targets/ir_sum.py`, runs r15v and r21 |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r15v); top **SIGNOFF FAIL**, 22 passed, failed routing, drc and clocks, open (listed) macros, lvs, slack and electrical (run r21); run r20: 21 passed | runs r15v and r21 |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r15v); top **SIGNOFF FAIL**, 22 passed, failed routing, drc and clocks, open (listed) macros, lvs, slack and electrical (run r21); run r22, macros, routing and LVS only: macros and LVS pass but for their emptied pending rows, routing 3 spacing violations at the keep-out's west edge | runs r15v, r21 and r22 |
 
 ## Status
 
@@ -57,65 +57,67 @@ um; die 338.256 x 507.330 um, 171,607 um2), as the specification's sections
 ECO, with its reason from the top's sign-off: commit bbfc18f, the reserved
 vault command bits driven at the top.
 
-Where things stand (the run records "Routing hotspots, band outliers and
-repair at global route" and "Run r21: fresh synthesis, run r20's sign-off
-misses at their causes" in `runs/` have the detail):
+Where things stand (the run records "Run r21: fresh synthesis, run r20's
+sign-off misses at their causes" and "Run r22: the quadrant's edge abstract,
+lighter trunk legs and flat timing" in `runs/` have the detail):
 
 - The quadrant (run r15 on the RTL of commit bbfc18f, closing ECO r15v by
   threshold swaps) is routed to GDS and has had a whole `signoff run` in
   `f1`, `f2` and `shift`: **SIGNOFF PASS**, 27 checks passed. Its setup slack
   is +9.9 ps and its hold slack +2.6 ps in every mode.
-- The top of run r21 (fresh synthesis on quadrant r15v's views, flow of
-  commit 1018819) is routed on the project's clock trunk and has had a whole
-  `signoff run`: **SIGNOFF FAIL**, 22 checks passed. Against
-  run r20 it mends the die GDS (no doubled kit cells), the V7 cuts at the
-  SRAMs, the M6 and M7 width rule, the LVS short at quadrant 1's east edge,
-  and most of the setup and slew misses: setup -8.3 ps at f1/SS on 3
-  endpoints (from -84.2 ps on 153) and slew 423.5 ps at 28 pins (from
-  468.3 ps at 86). Its clock targets pass routed (CCLK insertion 551.7 ps
-  from `cclk_a` and 553.6 ps from `cclk_b` against 590 ps, skew across the
-  hierarchy 88.4 ps against 100 ps), and so do its IR drop (1.55% on VDD and
-  2.11% on VSS against 2.3%), hold in every mode, setup in f2 and shift, and
-  the scan shift and layout targets. Detailed routing took 2 h 48 min at 14
-  threads (33.5 GB).
-- The top's misses, each with its cause in `signoff/pending`: shorts and
-  spacing over quadrant 1 where the trunk's M7 legs, now three times the
-  minimum width, share a track (`sclk` legs to quadrants 2 and 3, and
-  `cclk_a`'s source chain), bend on M7 (2 `M7.AUX.3` markers) and drop onto
-  M6 supply pins, which LVS shows as one short joining VDD and VSS; 4 spacing violations at the keep-out's
-  west edge; register clock slew of 60.5 ps at 2 pins at TT against 60 ps;
-  the setup and slew above; and the quadrant's LEF in the top, whose M6
-  obstruction the top leaves out on purpose (it routes M7 over the
-  quadrants and obstructs M6 itself), which the macros check counts as a
-  difference.
+- The latest signed-off top is run r21 (flow of commit 1018819):
+  **SIGNOFF FAIL**, 22 checks passed. Its misses, each with its cause in
+  `signoff/pending`: shorts and spacing over quadrant 1 where the trunk's M7
+  legs at three times the minimum width share a track, which LVS shows as
+  one short joining VDD and VSS, and 2 `M7.AUX.3` markers; 4 spacing
+  violations at the keep-out's west edge; register clock slew 60.5 ps at 2
+  pins at TT; setup -8.3 ps at f1/SS on 3 endpoints; slew 423.5 ps at 28
+  pins; and the quadrant's LEF in the top, whose M6 obstruction the top
+  leaves out. Clock targets, IR drop, hold, scan shift and layout targets
+  pass.
+- Flat timing of run r21 misses setup by 67.4 ps on the crossbar lanes into
+  the quadrants and hold by up to 19.9 ps at FF. The quadrant's views hid
+  it: `write_timing_model` keeps no derate and writes scalar checks. The
+  views are now derated, with setup as a table over the data pin's
+  transition, and read the worst lane path at -75.3 ps against -66.7 ps
+  flat. `flow/javelin/flat_sizing.tcl` sizes the top's drivers on flat
+  paths (a what-if on run r21: -9.1 ps on 10 endpoints), and the closing ECO
+  takes its swaps and delays flat timing's hold misses.
+- The flow after run r21 (commits 2da527c to dfb1358): the quadrant's
+  abstract draws M6 in its edge strips as routed, each pin with its own
+  net's wiring, so the top obstructs only other nets' shapes there (31 a
+  quadrant) and no longer needs to drop obstructions after routing; the top's
+  final database carries the whole abstract (the macros difference); the
+  trunk's source chains and scan clock legs take default width with double
+  spacing; the closing ECO routes again the nets that sign-off's routing
+  check names, sizes clock leaf drivers over the register clock slew limit,
+  and applies flat timing's lists. Run r22 (on quadrant r15w, which is r15v
+  with the new abstract) is the first top on this flow. It routed in 2 h 48
+  min at 12 threads with 3 violations left (from 678 in run r21), and the
+  sign-off checks run on it so far find the macros and LVS clean and only
+  those 3 spacing violations at the keep-out's west edge in routing. Its
+  timing, electrical, clock, DRC and IR checks and its closing ECO were not
+  run in this session.
 - The clock-switch pulse at the quadrant pins is a listed miss after three
   attempts: routed, 554.2 ps at SS and 544.4 ps at FF against 555.6 ps (run
   r21). The bound equals half the source period, so only a tree without any
   rise-to-fall difference meets it.
-- Flat timing (the project's script, now one session per mode and corner,
-  hold at SS, TT and FF) misses on run r20 with quadrant r15v: setup
-  -133.5 ps at f1/SS on 551 endpoints, from crossbar lanes, clocked last in
-  the die (541.5 ps), into quadrant 2's vault queue, clocked early
-  (459.6 ps), and hold -10.2 ps in shift at FF on 10 endpoints. The
-  sign-off's view of the same paths does not show the setup miss; that
-  difference was not traced. Run r21's flat timing did not finish in this
-  session.
 - Sign-off counts each SRAM at 7.98 mW (its Liberty power plus the 3 mW that
   the locked limits add) where the requirements count 3 mW; that locked item
   misstates the requirement, and the grid is sized for the larger figure.
-- `make signoff` now runs the quadrant's sign-off on three cores beside the
-  top's flow on twelve, which plans the whole run at about five and a half
-  hours (quadrant flow about 1.5 h at 14 threads, top flow about 3.5 h,
-  top sign-off 40 min). It has not been rehearsed from a clean clone, so the
-  six-hour target is open.
+- `make signoff` now signs the routed top off, makes flat timing's lists,
+  runs the closing ECO and signs its result off. It has not been rehearsed.
+  From the stage times measured so far (quadrant flow and views about
+  1.5 h, top to routing about 3.3 h, each top sign-off about 35 min, flat
+  lists about 20 min, the ECO's routing about as long as the first hour of a
+  full routing) it would take about 7.5 hours, against the 6 aimed at; the
+  routed ECO is the step to fold into the flow before routing.
 
-What is open, in order: the trunk's M7 legs over quadrant 1 (three times the
-width for the quadrant legs alone, or default width with double spacing);
-the quadrant's edge stubs as pin geometry rather than obstructions; the
-macros difference; a routed ECO of the last setup and slew misses
-(`make javelin-eco`, written and not yet run); the flat setup miss across
-the boundary; a rehearsal of `make signoff`; and the release (hand-off from a
-clean `make signoff`, tag v1.0).
+What is open, in order: a rehearsal of `make signoff` from a clean clone on
+the current flow, which also proves the routed ECO to the end; flat timing's
+fixes before routing rather than after, to bring `make signoff` under six
+hours; the views' clock pin edge and shift-mode arcs; and the release
+(hand-off from a clean `make signoff`, tag v1.0).
 
 ## Using the repository
 
@@ -132,7 +134,8 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 | `make quadrant-final`, `make javelin-final` | the flow of one level through routing to the final database, GDS and parasitics |
 | `make quadrant-eco` | the quadrant's closing ECO on its routed database by threshold swaps, then its final database, GDS and parasitics |
 | `make quadrant-eco-hold` | a routed ECO for the quadrant's hold misses in shift (outside `make signoff`; over 20 GB; not needed since run r15v, whose flow meets hold) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own scripts (hours) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the quadrant and on the routed top, flat timing's lists (`make javelin-flat-lists`), the top's closing ECO (`make javelin-eco`), `signoff run` on the ECO's top, the hand-off views and the project's own scripts (hours; not yet rehearsed) |
+| `make javelin-eco` | the top's closing ECO on its routed database, from a sign-off folder (`JAVELIN_ECO_SIGNOFF`), with flat timing's swaps and hold pins where given; `ECO_DRY_RUN=1` on the ORFS run writes the edits without routing |
 | `make handoff` | the views for top-level integration in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF and constraints |
 | `tests/clock_switch/run.sh` | the clock-switch simulation of the core clock mux |
 | `tests/clock_switch/netlist.sh DATABASE SPEF CORNER` | the clock switch on the top's netlist with SDF, at `ss` or `ff` |

@@ -333,16 +333,37 @@ quadrant_variant=r15w --only macros,routing,lvs`` (14 jobs, 13 minutes)::
        4 spacing violations at the keep-out's west edge
      - 3 spacing violations at the keep-out's west edge (2 M2, 1 M6)
 
-The pending rows that nothing fails under are removed. The strip jogs that
+A second subset, ``--only parasitics,slack,clocks,electrical`` (6 jobs,
+beside a CI rehearsal), on the quadrant views of r15w, which hold no derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run r21
+     - run r22
+   * - setup f1/SS
+     - -8.3 ps, 3 endpoints
+     - -34.2 ps, 9 of 30,810 (127.6 ps in all), worst
+       ``u_quadrant0/desc_out_valid[7]`` into a crossbar relay
+   * - hold, f2 and shift setup
+     - met
+     - met
+   * - slew at SS
+     - 423.5 ps, 28 pins
+     - 450.9 ps, 45 pins (``wire31499/A``); 9 at TT and FF
+
+These are what the closing ECO is for; it was not run on run r22. The
+pending rows that nothing fails under are removed. The strip jogs that
 the old abstract made into violations (run r21m above) do not appear, since
 the strip is now obstructed only where the quadrant has wiring.
 
 Not done in this round
 ----------------------
 
-- The rest of run r22's sign-off (timing, electrical, clocks, DRC, IR and
-  the rest) and the project's scripts on it, for want of time in the
-  session; its closing ECO was not run either.
+- The rest of run r22's sign-off (DRC, IR, the function and structure
+  checks and the rest) and the project's scripts on it, for want of time in
+  the session; its closing ECO was not run either.
 - The routed ECO to the end on any run, and ``make signoff`` from a clean
   clone, which is the first run to bring the derated views, the flat lists
   and the ECO together.

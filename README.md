@@ -95,9 +95,10 @@ lighter trunk legs and flat timing" in `runs/` have the detail):
   with the new abstract) is the first top on this flow. It routed in 2 h 48
   min at 12 threads with 3 violations left (from 678 in run r21), and the
   sign-off checks run on it so far find the macros and LVS clean and only
-  those 3 spacing violations at the keep-out's west edge in routing. Its
-  timing, electrical, clock, DRC and IR checks and its closing ECO were not
-  run in this session.
+  those 3 spacing violations at the keep-out's west edge in routing. Before
+  its closing ECO, on views without the derate, it misses setup by 34.2 ps
+  on 9 endpoints and slew at 45 pins (worst 450.9 ps); hold is met. Its DRC,
+  IR and other checks and its closing ECO were not run in this session.
 - The clock-switch pulse at the quadrant pins is a listed miss after three
   attempts: routed, 554.2 ps at SS and 544.4 ps at FF against 555.6 ps (run
   r21). The bound equals half the source period, so only a tree without any
@@ -108,7 +109,7 @@ lighter trunk legs and flat timing" in `runs/` have the detail):
 - `make signoff` now signs the routed top off, makes flat timing's lists,
   runs the closing ECO and signs its result off. It has not been rehearsed.
   From the stage times measured so far (quadrant flow and views about
-  1.5 h, top to routing about 3.3 h, each top sign-off about 35 min, flat
+  1.5 h, top to its final database about 3.5 h, each top sign-off about 35 min, flat
   lists about 20 min, the ECO's routing about as long as the first hour of a
   full routing) it would take about 7.5 hours, against the 6 aimed at; the
   routed ECO is the step to fold into the flow before routing.
@@ -128,7 +129,7 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants on `javelin` and lock, design and bench on `quadrant`, beside the quadrant flow through detailed placement with its gates (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies), the floorplan and scan check, and `signoff run --early` on the placed quadrant and the synthesized top; 23 minutes in a rehearsal from a clean clone with an empty HOME (1,384 s, commit a33f2ed; 1,523 s at commit 0091e3d; 1,344 s at commit 91fa40b, whose top early check failed on link clocks in shift, mended in the commit after it), against the 20 minutes aimed at. The time is the layout side's chain, which runs in series because each step reads the last one's result: the quadrant's synthesis, floorplan, placement and timing views (about 15 minutes, 7.4 of them in global placement, which keeps under four cores busy), its early check (2.7 minutes), and the top's synthesis on those views with its early check (3.6 minutes); the function checks beside it take 13 minutes. No plain change shortens that chain without dropping a step that CI must run |
+| `make ci` | the test command, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants on `javelin` and lock, design and bench on `quadrant`, beside the quadrant flow through detailed placement with its gates (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies), the floorplan and scan check, and `signoff run --early` on the placed quadrant and the synthesized top; 22 minutes in the latest rehearsal from a clean clone with an empty HOME (1,299 s, commit caace84, beside a sign-off subset of run r22; 1,384 s at commit a33f2ed; 1,523 s at commit 0091e3d; 1,344 s at commit 91fa40b, whose top early check failed on link clocks in shift, mended in the commit after it), against the 20 minutes aimed at. The time is the layout side's chain, which runs in series because each step reads the last one's result: the quadrant's synthesis, floorplan, placement and timing views (about 15 minutes, 7.4 of them in global placement, which keeps under four cores busy), its early check (2.7 minutes), and the top's synthesis on those views with its early check (3.6 minutes); the function checks beside it take 13 minutes. No plain change shortens that chain without dropping a step that CI must run |
 | `make model` | the two protocol models (outside CI) |
 | `make quadrant-place`, `make javelin-place` | the flow of one level through detailed placement |
 | `make quadrant-final`, `make javelin-final` | the flow of one level through routing to the final database, GDS and parasitics |

@@ -352,6 +352,10 @@ beside a CI rehearsal), on the quadrant views of r15w, which hold no derate:
    * - slew at SS
      - 423.5 ps, 28 pins
      - 450.9 ps, 45 pins (``wire31499/A``); 9 at TT and FF
+   * - register clock slew at TT
+     - 60.5 ps at 2 pins against 60 ps
+     - 47.8 ps, met (the clocks check passes but for its emptied pending
+       row)
 
 These are what the closing ECO is for; it was not run on run r22. The
 pending rows that nothing fails under are removed. The strip jogs that

@@ -97,7 +97,8 @@ lighter trunk legs and flat timing" in `runs/` have the detail):
   sign-off checks run on it so far find the macros and LVS clean and only
   those 3 spacing violations at the keep-out's west edge in routing. Before
   its closing ECO, on views without the derate, it misses setup by 34.2 ps
-  on 9 endpoints and slew at 45 pins (worst 450.9 ps); hold is met. Its DRC,
+  on 9 endpoints and slew at 45 pins (worst 450.9 ps); hold and the clocks
+  check (register clock slew 47.8 ps) are met. Its DRC,
   IR and other checks and its closing ECO were not run in this session.
 - The clock-switch pulse at the quadrant pins is a listed miss after three
   attempts: routed, 554.2 ps at SS and 544.4 ps at FF against 555.6 ps (run

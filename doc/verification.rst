@@ -1472,6 +1472,21 @@ endpoints to -9.1 ps on 10 with 155 swaps in about 17 minutes, and made no
 hold endpoint negative. Given a folder without parasitics it stopped with
 ``ERROR`` and wrote no list.
 
+The same two scripts can run before detailed routing, in the top's flow
+step ``make javelin-grt-flat JAVELIN_GRT_FLAT=1`` (``flow/javelin/grt_flat.tcl``,
+off by default). Its first session routes the top's global-route database
+again, writes the netlist and the global router's parasitics, and runs flat
+timing at FF (the hold lists) beside the sizing at SS, with the quadrant's
+final netlist and parasitics. It fails on an ``ERROR`` line from either, a
+missing list of swaps or a flat table without its verdict. Its second session
+reads those parasitics from the file, applies the swaps and the hold buffers
+(``flow/lib/flat_edits.tcl``, which the closing ECO shares), legalizes only
+the new and resized cells and routes globally again; an unparsed line in
+either list stops it (seen once on a swap line of three words). Its first
+session ran on the global routes of runs r22 and r23, its second on run
+r22's; the run record "Run r23" in ``runs/`` gives the figures and why the
+step is not yet on.
+
 .. code-block:: sh
 
    sta -threads 3 -no_init -exit scripts/targets/flat_timing.tcl

@@ -33,7 +33,7 @@ flow_timed = start=$$(date +%s); $(1) && \
 .PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-abstract quadrant-check
 .PHONY: quadrant-cts quadrant-cts-views quadrant-grt quadrant-route quadrant-final quadrant-eco quadrant-eco-hold quadrant-views
 .PHONY: javelin-synth javelin-floorplan javelin-place javelin-check
-.PHONY: javelin-cts javelin-grt javelin-route javelin-final javelin-eco
+.PHONY: javelin-cts javelin-grt javelin-grt-flat javelin-route javelin-final javelin-eco
 .PHONY: flow-figures
 
 # Quadrant partition
@@ -175,7 +175,38 @@ javelin-cts: javelin-place
 javelin-grt: javelin-cts
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),grt $(JAVELIN_TREE_VT)),$@)
 
-javelin-route: javelin-grt
+# Flat timing's fixes on the global route, before detailed routing
+# (flow/javelin/grt_flat.tcl): the global-route database is kept as
+# 5_1_grt_base.odb and the step's result becomes 5_1_grt.odb, which detailed
+# routing reads. The step runs again whenever the global route is newer than
+# its mark. GRT_FLAT_QUADRANT_DIR names a quadrant folder as sign-off writes
+# it; by default the quadrant's final netlist and parasitics serve.
+# The step is off unless JAVELIN_GRT_FLAT is 1. On run r23 its global route,
+# made again from the stage's database, read hold at FF 49 ps worse than the
+# global-route stage had reported for the same netlist (-34.9 against
+# +14.4 ps on the quadrant's views; -31.0 ps flat on 653 endpoints), and
+# run r23 was routed without the step to learn which of the two routing
+# bears out (the run record "Run r23" in runs/).
+GRT_FLAT_QUADRANT_DIR ?=
+JAVELIN_GRT_FLAT ?= 0
+javelin-grt-flat: javelin-grt
+	@r=$(call flow_results,javelin); \
+	if [ "$(JAVELIN_GRT_FLAT)" != 1 ]; then \
+	  echo "$@: off (JAVELIN_GRT_FLAT=1 turns it on)"; exit 0; \
+	fi; \
+	if [ -f $$r/5_1_grt_flat.done ] && [ ! $$r/5_1_grt.odb -nt $$r/5_1_grt_flat.done ]; then \
+	  echo "$@: up to date"; exit 0; \
+	fi; \
+	cp $$r/5_1_grt.odb $$r/5_1_grt_base.odb && rm -f $$r/5_1_grt_flat.odb && \
+	$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),run $(JAVELIN_TREE_VT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/javelin/grt_flat.tcl RUN_LOG_NAME_STEM=5_1_grt_flat_lists GRT_FLAT_STAGE=lists \
+	  GRT_FLAT_IN=5_1_grt_base.odb GRT_FLAT_QUADRANT_DIR=$(GRT_FLAT_QUADRANT_DIR)),$@ lists) && \
+	$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),run $(JAVELIN_TREE_VT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/javelin/grt_flat.tcl RUN_LOG_NAME_STEM=5_1_grt_flat_edits GRT_FLAT_STAGE=edits \
+	  GRT_FLAT_IN=5_1_grt_base.odb),$@ edits) && \
+	mv $$r/5_1_grt_flat.odb $$r/5_1_grt.odb && touch $$r/5_1_grt_flat.done
+
+javelin-route: javelin-grt-flat
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),route $(JAVELIN_TREE_VT)),$@)
 
 # The merge reads the quadrant's stream with its kit cells left empty, since

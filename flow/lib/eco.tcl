@@ -80,100 +80,18 @@ if {[info exists ::env(ECO_CLOCK_SLEW_SLOW)]} {
   puts "eco: $clock_upsized clock drivers sized up"
 }
 
-# Apply the sizes that flat timing asks for (ECO_SWAPS, "INSTANCE MASTER" a
-# line), which the repair below can't see through a partition's view
+# Apply the sizes that flat timing asks for (ECO_SWAPS), and delay the paths
+# that it finds short of hold (ECO_HOLD_PINS), as flow/lib/flat_edits.tcl
+# describes: buffers of ECO_HOLD_CELL until the hold slack here has risen by
+# the deficit and ECO_FLAT_HOLD_MARGIN, none where setup would fall under
+# ECO_HOLD_SETUP_FLOOR
+source $::env(PROJECT_ROOT)/flow/lib/flat_edits.tcl
 if {[info exists ::env(ECO_SWAPS)] && $::env(ECO_SWAPS) != ""} {
-  set stream [open $::env(ECO_SWAPS)]
-  set lines [split [string trim [read $stream]] \n]
-  close $stream
-  set swapped 0
-  foreach line $lines {
-    if {[llength $line] != 2} {
-      error "eco: unparsed swap line: $line"
-    }
-    lassign $line name master
-    set inst [$block findInst $name]
-    if {$inst == "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst == "NULL" || [[ord::get_db] findMaster $master] == "NULL"} {
-      error "eco: no instance or master for swap line: $line"
-    }
-    replace_cell [$inst getName] $master
-    incr swapped
-  }
-  puts "eco: $swapped cells sized for flat timing from $::env(ECO_SWAPS)"
+  flat_apply_swaps $::env(ECO_SWAPS) eco
 }
-
-# Delay the paths that flat timing finds short of hold (ECO_HOLD_PINS, the
-# failing endpoints that scripts/targets/flat_timing.tcl lists, "SLACK_PS
-# PIN ENDPOINT" a line, PIN being the top-level pin where the path enters a
-# partition or ends). A partition's view holds no derate, so this session
-# doesn't see those misses. Buffers of ECO_HOLD_CELL go in ahead of each pin
-# until its hold slack here has risen by the worst deficit there and
-# ECO_FLAT_HOLD_MARGIN. A pin whose setup slack would fall under
-# ECO_HOLD_SETUP_FLOOR keeps no buffer and is named.
 if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) != ""} {
-  set stream [open $::env(ECO_HOLD_PINS)]
-  set lines [split [string trim [read $stream]] \n]
-  close $stream
-  set deficits [dict create]
-  foreach line $lines {
-    if {$line == ""} {
-      continue
-    }
-    if {[llength $line] != 3 || ![string is double [lindex $line 0]] || [string match */? [lindex $line 1]]} {
-      error "eco: unparsed hold line: $line"
-    }
-    lassign $line slack name
-    set deficit [expr {-$slack}]
-    if {![dict exists $deficits $name] || [dict get $deficits $name] < $deficit} {
-      dict set deficits $name $deficit
-    }
-  }
-  set inserted 0
-  set short {}
-  dict for {name deficit} $deficits {
-    set object [get_pins -quiet $name]
-    if {$object == {}} {
-      set object [get_ports -quiet $name]
-    }
-    if {$object == {}} {
-      error "eco: no pin or port $name of the hold list"
-    }
-    set start [get_property $object slack_min]
-    set target [expr {$start + $deficit + $::env(ECO_FLAT_HOLD_MARGIN)}]
-    set count 0
-    while {[get_property $object slack_min] < $target} {
-      if {$count == 8} {
-        error "eco: $name still short of hold after $count buffers"
-      }
-      set buffer [get_full_name [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $name] \
-        -buffer_name flat_hold_$::env(FLOW_VARIANT)_$inserted -net_name flat_hold_net_$::env(FLOW_VARIANT)_$inserted]]
-      incr inserted
-      if {[get_property $object slack_max] < $::env(ECO_HOLD_SETUP_FLOOR)} {
-        # Take the buffer out again and leave the pin short of hold. With a
-        # name that matches nothing remove_buffers strips every buffer, so
-        # check both ways.
-        if {[$block findInst $buffer] == "NULL"} {
-          error "eco: hold buffer $buffer not found"
-        }
-        set before [llength [$block getInsts]]
-        remove_buffers $buffer
-        if {[llength [$block getInsts]] != $before - 1} {
-          error "eco: removing $buffer took [expr {$before - [llength [$block getInsts]]}] cells"
-        }
-        incr inserted -1
-        lappend short $name
-        break
-      }
-      incr count
-    }
-    puts [format "eco: %s hold slack %.1f to %.1f ps with %d buffers, for %.1f ps short in flat timing%s" \
-      $name $start [get_property $object slack_min] $count $deficit \
-      [expr {$name in $short ? ", left short: setup slack would fall under $::env(ECO_HOLD_SETUP_FLOOR) ps" : ""}]]
-  }
-  puts "eco: $inserted hold buffers for flat timing from $::env(ECO_HOLD_PINS), [llength $short] pins left short of hold"
+  flat_apply_hold_pins $::env(ECO_HOLD_PINS) $::env(ECO_HOLD_CELL) $::env(ECO_FLAT_HOLD_MARGIN) \
+    $::env(ECO_HOLD_SETUP_FLOOR) flat_hold_$::env(FLOW_VARIANT) eco
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)

@@ -137,6 +137,7 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 | `make quadrant-eco` | the quadrant's closing ECO on its routed database by threshold swaps, then its final database, GDS and parasitics |
 | `make quadrant-eco-hold` | a routed ECO for the quadrant's hold misses in shift (outside `make signoff`; over 20 GB; not needed since run r15v, whose flow meets hold) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on the quadrant and on the routed top, flat timing's lists (`make javelin-flat-lists`), the top's closing ECO (`make javelin-eco`), `signoff run` on the ECO's top, the hand-off views and the project's own scripts (hours; not yet rehearsed) |
+| `make javelin-grt-flat JAVELIN_GRT_FLAT=1` | flat timing's fixes on the top's global route, before detailed routing (`flow/javelin/grt_flat.tcl`): the global route's netlist and parasitics timed flat with the quadrant's, the swaps of `flow/javelin/flat_sizing.tcl` and buffers ahead of flat hold misses applied in a session of their own, and the global route made again; `make javelin-route` runs it first. Off by default until a routed run shows whether its global route's hold figures hold (run r23) |
 | `make javelin-eco` | the top's closing ECO on its routed database, from a sign-off folder (`JAVELIN_ECO_SIGNOFF`), with flat timing's swaps and hold pins where given; `ECO_DRY_RUN=1` on the ORFS run writes the edits without routing |
 | `make handoff` | the views for top-level integration in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF and constraints |
 | `tests/clock_switch/run.sh` | the clock-switch simulation of the core clock mux |

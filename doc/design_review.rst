@@ -574,7 +574,10 @@ tree of run r15 (quadrant views of run r15v) unless a row says otherwise.
      - Run r21: -8.3 ps on the old view, -66.7 ps flat on the same lane
        path (derate 39.9 ps, input slew 27.5 ps, clock pin slew -9.7 ps),
        -75.3 ps on the derated view; flat f1 SS -67.4 ps on 338 endpoints,
-       -9.1 ps on 10 after 155 swaps (a flat what-if, not routed). Open:
-       the views' clock pins keep a 0 ps edge (about 9 ps pessimistic),
-       and a view written in F1 cannot show shift-mode arcs such as the
-       hold at ``link0_ready``.
+       -9.1 ps on 10 after 155 swaps (a flat what-if, not routed). Run r23,
+       the first top on the derated views (quadrant r15x): the repair at
+       global route took the lanes from -104.5 to +27.9 ps, and sign-off
+       after routing reads -23.2 ps on 6 endpoints (run r22 on the old
+       views: -34.2 ps on 9) with hold met. Open: the views' clock pins
+       keep a 0 ps edge (about 9 ps pessimistic), and a view written in F1
+       cannot show shift-mode arcs such as the hold at ``link0_ready``.

@@ -406,6 +406,18 @@ tree and global-route parasitics. They are not sign-off figures.
      - 0 (1,649 s, 3 threads)
      - 3 (spacing to the keep-out's obstruction at its west edge, 2 M2 and 1 M6); sign-off: macros and LVS clean, routing the same 3
      - as r14
+   * - r23
+     - javelin
+     - as r22 (RTL of bbfc18f); fresh synthesis on quadrant r15x (r15w with the derated views); flow of commit f0d4546
+     - detailed routing, 24 iterations, 2 h 57 min at 14 threads, peak 37.3 GB; final and GDS (333 s); whole sign-off (SIGNOFF FAIL, 25 passed, 30 min)
+     - 7,165 and 842 hold buffers
+     - see the record
+     - sign-off f1/SS -23.2 (6 endpoints); flow +19.3 at global route
+     - sign-off -0.053
+     - met in sign-off (+5.0 ps); flow +14.4 ps at global route
+     - 0 (1,773 s, 12 threads)
+     - 5 (3 spacing to the keep-out's obstruction at its west edge, 2 M6 shorts); DRC clean; LVS the one short
+     - as r14
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
@@ -420,5 +432,7 @@ grid, pin stage and shift constraints (experiments p0 to p2, runs r15g
 routing and r16)" (run r16, the grid experiments and the detailed routing of
 run r15g) and "Routing hotspots, band outliers and repair at global route
 (runs r17 to r20)" (runs r17 to r20), "Run r21: fresh synthesis, run
-r20's sign-off misses at their causes" (run r21) and "Run r22: the quadrant's
-edge abstract, lighter trunk legs and flat timing" (runs r21e and r22).
+r20's sign-off misses at their causes" (run r21), "Run r22: the quadrant's
+edge abstract, lighter trunk legs and flat timing" (runs r21e and r22) and
+"Run r23: the top on derated quadrant views, and flat timing before detailed
+routing" (run r23, and the flat step on runs r22 and r23).

@@ -194,7 +194,9 @@ if {[info exists ::env(ECO_VIOLATIONS)] && $::env(ECO_VIOLATIONS) != ""} {
       error "eco: unparsed violation line: $line"
     }
     foreach name [split [string map {" and " "\n"} $objects] \n] {
-      if {$name ni {obstruction: VDD VSS}} {
+      # An obstruction, a supply or a macro ("inst:NAME", such as a
+      # quadrant's abstract that a net shorts) names no net to route again
+      if {$name ni {obstruction: VDD VSS} && ![string match inst:* $name]} {
         lappend names $name
       }
     }

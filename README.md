@@ -8,11 +8,11 @@ streamed from 32 SRAM buffers. The die is four copies of the hardened partition
 `quadrant` and the top level `javelin`, closed in three modes (`f1`, `f2`,
 `shift`).
 
-![The routed top level of run r22: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r22_javelin_routed.png)
+![The routed top level of run r23: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r23_javelin_routed.png)
 
-The picture is the routed top of run r22 (flow of commit a7df65a) on
-quadrant r15w, streamed to GDS, from the run record "Run r22: the quadrant's
-edge abstract, lighter trunk legs and flat timing" in `runs/`.
+The picture is the routed top of run r23 (flow of commit f0d4546) on
+quadrant r15x, streamed to GDS, from the run record "Run r23: the top on
+derated quadrant views, and flat timing before detailed routing" in `runs/`.
 
 ## Targets and results
 
@@ -39,14 +39,14 @@ edge abstract, lighter trunk legs and flat timing" in `runs/`.
 | SLVT share | 35% | quadrant 0 of 81,376 cells (run r15v); top 2.0% (1,523 of 74,797, run r21); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r15v and r21 |
 | quadrant setup and hold, f1, f2, shift | met | setup +9.9 ps, hold +2.6 ps | quadrant sign-off, run r15v |
 | quadrant slew | 320 ps | met | quadrant sign-off (electrical), run r15v |
-| top setup and hold | met | setup **-8.3 ps** f1 SS (3 of 30,802 endpoints, crossbar lane into quadrant 2's `desc_in_data`); hold, f2 and shift met (run r21); run r20: -84.2 ps on 153; run r14: -287.0 ps setup, -28.3 ps hold | top sign-off, runs r21, r20 and r14 |
-| flat timing across the hierarchy | met | run r21 with r15v, all twelve rows: setup **-67.4 ps** f1 SS (338 endpoints, crossbar lanes into the quadrants), hold at FF **-4.4 ps** f1, **-4.5 ps** f2 (5 endpoints), **-19.9 ps** shift (57); the other eight rows met. Cause: the quadrant's views held no derate (design review K15); derated views now read -75.3 ps on r21's worst lane path; a flat sizing what-if on r21 reaches -9.1 ps on 10 endpoints; no routed run has both yet | `scripts/targets/flat_timing.tcl`, `flow/javelin/flat_sizing.tcl`, run r21 |
-| top slew | 320 ps | **423.5 ps** at 28 pins (SS), 6 at TT and FF (run r21); 468.3 ps at 86 pins (run r20); 673.6 ps at 159 pins (run r14) | top sign-off, runs r21, r20 and r14 |
+| top setup and hold | met | on the derated quadrant views: setup **-23.2 ps** f1 SS (6 of 30,822 endpoints, quadrant 0's `desc_out_valid[3]` into a crossbar lane), hold met in every mode and corner (worst +5.0 ps), f2 and shift met (run r23, before its closing ECO); run r21 on the old views: -8.3 ps on 3; run r14: -287.0 ps setup, -28.3 ps hold | top sign-off, runs r23, r21 and r14 |
+| flat timing across the hierarchy | met | run r23 with r15x, before its closing ECO (setup at SS and hold at FF run; hold at SS and TT not run): setup **-35.4 ps** f1 SS (10 endpoints, crossbar lanes), hold at FF met in f1 (+4.5 ps) and f2 (+4.1 ps), **-18.3 ps** in shift (3: `link0_ready` and two bank-closed inputs); a flat sizing what-if reaches -7.4 ps on 4 with 41 swaps; run r21 on views without the derate: -67.4 ps on 338 and -19.9 ps on 57 | `make javelin-flat-lists` (`scripts/targets/flat_timing.tcl`, `flow/javelin/flat_sizing.tcl`), runs r23 and r21 |
+| top slew | 320 ps | **467.6 ps** at 39 pins (SS), 8 at TT and FF (run r23, before its closing ECO); 423.5 ps at 28 pins (run r21); 673.6 ps at 159 pins (run r14) | top sign-off, runs r23, r21 and r14 |
 | quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 276.8 ps, 67.2 ps | `scripts/targets/clock_targets.tcl`, run r15v routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 223.6 ps, 25.7 ps | same |
-| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | routed: 551.7 ps from cclk_a, 553.6 ps from cclk_b, skew 88.4 ps (run r21 with r15v); 557.4, 559.0 and 99.0 ps (run r20); 826.2 ps and 264.4 ps (run r14) | `scripts/targets/clock_targets.tcl`, runs r21, r20 and r14 |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.298% VDD, 0.312% VSS (run r15v); top 1.55% VDD, 2.11% VSS (run r21; 1.81% and 2.00% in run r20); sum 1.85% and 2.42%; each SRAM at 7.98 mW as the locked limits count it; run r14 had 2.815% and a sum of 3.150% | sign-off ir, `scripts/targets/ir_sum.py`, runs r15v and r21 |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r15v); top **SIGNOFF FAIL**, 22 passed, failed routing, drc and clocks, open (listed) macros, lvs, slack and electrical (run r21); run r22, macros, routing and LVS only: macros and LVS pass but for their emptied pending rows, routing 3 spacing violations at the keep-out's west edge | runs r15v, r21 and r22 |
+| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | routed: 559.3 ps from cclk_a, 552.4 ps from cclk_b, skew 90.2 ps (run r23 with r15x); 551.7, 553.6 and 88.4 ps (run r21); 557.4, 559.0 and 99.0 ps (run r20); 826.2 ps and 264.4 ps (run r14) | `scripts/targets/clock_targets.tcl`, runs r23, r21, r20 and r14 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.298% VDD, 0.312% VSS (run r15v); top 1.65% VDD, 1.97% VSS (run r23; 1.55% and 2.11% in run r21); sum 1.94% and 2.29%; each SRAM at 7.98 mW as the locked limits count it; run r14 had 2.815% and a sum of 3.150% | sign-off ir, `scripts/targets/ir_sum.py`, runs r15v and r23 |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r15v); top **SIGNOFF FAIL**, 25 passed, failed routing (5 faults), LVS (1 short) and DRC (only a stale pending row, since removed), open (listed) slack and electrical (run r23, before its closing ECO); run r21: 22 passed | runs r15v, r23 and r21 |
 
 ## Status
 
@@ -57,49 +57,53 @@ um; die 338.256 x 507.330 um, 171,607 um2), as the specification's sections
 ECO, with its reason from the top's sign-off: commit bbfc18f, the reserved
 vault command bits driven at the top.
 
-Where things stand (the run records "Run r21: fresh synthesis, run r20's
-sign-off misses at their causes" and "Run r22: the quadrant's edge abstract,
-lighter trunk legs and flat timing" in `runs/` have the detail):
+Where things stand (the run records "Run r22: the quadrant's edge abstract,
+lighter trunk legs and flat timing" and "Run r23: the top on derated
+quadrant views, and flat timing before detailed routing" in `runs/` have the
+detail):
 
 - The quadrant (run r15 on the RTL of commit bbfc18f, closing ECO r15v by
   threshold swaps) is routed to GDS and has had a whole `signoff run` in
   `f1`, `f2` and `shift`: **SIGNOFF PASS**, 27 checks passed. Its setup slack
   is +9.9 ps and its hold slack +2.6 ps in every mode.
-- The latest signed-off top is run r21 (flow of commit 1018819):
-  **SIGNOFF FAIL**, 22 checks passed. Its misses, each with its cause in
-  `signoff/pending`: shorts and spacing over quadrant 1 where the trunk's M7
-  legs at three times the minimum width share a track, which LVS shows as
-  one short joining VDD and VSS, and 2 `M7.AUX.3` markers; 4 spacing
-  violations at the keep-out's west edge; register clock slew 60.5 ps at 2
-  pins at TT; setup -8.3 ps at f1/SS on 3 endpoints; slew 423.5 ps at 28
-  pins; and the quadrant's LEF in the top, whose M6 obstruction the top
-  leaves out. Clock targets, IR drop, hold, scan shift and layout targets
-  pass.
-- Flat timing of run r21 misses setup by 67.4 ps on the crossbar lanes into
-  the quadrants and hold by up to 19.9 ps at FF. The quadrant's views hid
-  it: `write_timing_model` keeps no derate and writes scalar checks. The
-  views are now derated, with setup as a table over the data pin's
-  transition, and read the worst lane path at -75.3 ps against -66.7 ps
-  flat. `flow/javelin/flat_sizing.tcl` sizes the top's drivers on flat
-  paths (a what-if on run r21: -9.1 ps on 10 endpoints), and the closing ECO
-  takes its swaps and delays flat timing's hold misses.
-- The flow after run r21 (commits 2da527c to dfb1358): the quadrant's
-  abstract draws M6 in its edge strips as routed, each pin with its own
-  net's wiring, so the top obstructs only other nets' shapes there (31 a
-  quadrant) and no longer needs to drop obstructions after routing; the top's
-  final database carries the whole abstract (the macros difference); the
-  trunk's source chains and scan clock legs take default width with double
-  spacing; the closing ECO routes again the nets that sign-off's routing
-  check names, sizes clock leaf drivers over the register clock slew limit,
-  and applies flat timing's lists. Run r22 (on quadrant r15w, which is r15v
-  with the new abstract) is the first top on this flow. It routed in 2 h 48
-  min at 12 threads with 3 violations left (from 678 in run r21), and the
-  sign-off checks run on it so far find the macros and LVS clean and only
-  those 3 spacing violations at the keep-out's west edge in routing. Before
-  its closing ECO, on views without the derate, it misses setup by 34.2 ps
-  on 9 endpoints and slew at 45 pins (worst 450.9 ps); hold and the clocks
-  check (register clock slew 47.8 ps) are met. Its DRC,
-  IR and other checks and its closing ECO were not run in this session.
+- The latest signed-off top is run r23 (flow of commit f0d4546 on quadrant
+  r15x, which is r15v with the edge abstract and the derated views):
+  **SIGNOFF FAIL**, 25 checks passed. It is the top before its closing ECO,
+  which has not yet run on it. Its misses, each in `signoff/pending`: setup
+  -23.2 ps at f1/SS on 6 endpoints (crossbar lane paths into and out of the
+  quadrants, and two configuration budget registers into quadrant 3); slew over 320 ps at 39 pins at SS (worst
+  467.6 ps), 8 at TT and FF; five wiring faults that detailed routing left
+  after its 24 passes: 3 spacing violations at the keep-out's west edge, and
+  2 M6 shorts, one of them between a write buffer data net and an SRAM
+  input net, which LVS shows as its one short. DRC failed only on a pending
+  row of run r21 under which nothing fails now, and that row is gone. Hold
+  is met in every mode and corner (worst +5.0 ps), the clocks check
+  (register clock slew) passes, IR drop is 1.65% on VDD and 1.97% on VSS,
+  and the clock targets pass: CCLK insertion 559.3 ps from `cclk_a` and
+  552.4 ps from `cclk_b`, skew across the hierarchy 90.2 ps.
+- The derated quadrant views (design review K15) showed the crossbar lanes to
+  the top's repair at global route, which took setup there from -104.5 to
+  +27.9 ps; run r22, routed on the old views, had missed by 34.2 ps on 9
+  endpoints in sign-off. Flat timing of run r23 (setup at SS, hold at FF)
+  misses setup by 35.4 ps on 10 endpoints and shift hold by 18.3 ps on 3
+  (`link0_ready` and two bank-closed inputs), against 67.4 ps on 338 and
+  19.9 ps on 57 for run r21; hold in f1 and f2 is met.
+- `make javelin-grt-flat JAVELIN_GRT_FLAT=1` (commit d0f0a0c) applies flat
+  timing's swaps and hold buffers on the global route, before detailed
+  routing, so that the routed ECO can shrink. It is off: it routes the
+  global-route database again to time it, and on run r23 that global route
+  read hold 49 ps worse than the stage's own (-34.9 against +14.4 ps on the
+  views, -31.0 ps flat on 653 endpoints), while sign-off after detailed
+  routing found hold met (+6.6 ps at f1/FF). The step must time the
+  stage's own routes instead.
+- The flow's stage times on run r23: synthesis to global route 44 minutes at
+  12 threads, detailed routing 2 h 57 min at 14 threads (peak 37.3 GB, 5
+  violations left after 24 passes), final database and GDS 5.5 minutes,
+  the whole top sign-off 30 minutes at 14 jobs (its DRC 29 of them).
+  With the quadrant's flow and views (about 1.5 h), the top's first
+  sign-off, flat lists, closing ECO and second sign-off, `make signoff`
+  would still take about 7.5 hours, against the 6 aimed at. It has not been
+  rehearsed.
 - The clock-switch pulse at the quadrant pins is a listed miss after three
   attempts: routed, 554.2 ps at SS and 544.4 ps at FF against 555.6 ps (run
   r21). The bound equals half the source period, so only a tree without any
@@ -115,10 +119,11 @@ lighter trunk legs and flat timing" in `runs/` have the detail):
   full routing) it would take about 7.5 hours, against the 6 aimed at; the
   routed ECO is the step to fold into the flow before routing.
 
-What is open, in order: a rehearsal of `make signoff` from a clean clone on
-the current flow, which also proves the routed ECO to the end; flat timing's
-fixes before routing rather than after, to bring `make signoff` under six
-hours; the views' clock pin edge and shift-mode arcs; and the release
+What is open, in order: the closing ECO on run r23 (6 setup endpoints, 39
+slew pins, the 5 routing faults, and flat timing's 41 swaps and 3 shift
+hold misses), run to the end and signed off; the flat step on the global-route stage's own routes, so that
+its fixes come before routing; a rehearsal of `make signoff` from a clean
+clone; the views' clock pin edge and shift-mode arcs; and the release
 (hand-off from a clean `make signoff`, tag v1.0).
 
 ## Using the repository

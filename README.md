@@ -135,7 +135,7 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants on `javelin` and lock, design and bench on `quadrant`, beside the quadrant flow through detailed placement with its gates (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies), the floorplan and scan check, and `signoff run --early` on the placed quadrant and the synthesized top; 22 minutes in the latest rehearsal from a clean clone with an empty HOME (1,299 s, commit caace84, beside a sign-off subset of run r22; 1,384 s at commit a33f2ed; 1,523 s at commit 0091e3d; 1,344 s at commit 91fa40b, whose top early check failed on link clocks in shift, mended in the commit after it), against the 20 minutes aimed at. The time is the layout side's chain, which runs in series because each step reads the last one's result: the quadrant's synthesis, floorplan, placement and timing views (about 15 minutes, 7.4 of them in global placement, which keeps under four cores busy), its early check (2.7 minutes), and the top's synthesis on those views with its early check (3.6 minutes); the function checks beside it take 13 minutes. No plain change shortens that chain without dropping a step that CI must run |
+| `make ci` | the test command, which `.ci/run` calls: `signoff` lock, design, bench, coverage and mutants on `javelin` and lock, design and bench on `quadrant`, beside the quadrant flow through detailed placement with its gates (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies), the floorplan and scan check, and `signoff run --early` on the placed quadrant and the synthesized top; 23 minutes in the latest rehearsal from a clean clone with an empty HOME (1,383 s, commit 5e40464, with the machine otherwise idle; 1,299 s at commit caace84, beside a sign-off subset of run r22; 1,384 s at commit a33f2ed; 1,523 s at commit 0091e3d; 1,344 s at commit 91fa40b, whose top early check failed on link clocks in shift, mended in the commit after it), against the 20 minutes aimed at. The time is the layout side's chain, which runs in series because each step reads the last one's result: the quadrant's synthesis, floorplan, placement and timing views (about 15 minutes, 7.4 of them in global placement, which keeps under four cores busy), its early check (2.7 minutes), and the top's synthesis on those views with its early check (3.6 minutes); the function checks beside it take 13 minutes. No plain change shortens that chain without dropping a step that CI must run |
 | `make model` | the two protocol models (outside CI) |
 | `make quadrant-place`, `make javelin-place` | the flow of one level through detailed placement |
 | `make quadrant-final`, `make javelin-final` | the flow of one level through routing to the final database, GDS and parasitics |

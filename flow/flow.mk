@@ -181,12 +181,13 @@ javelin-grt: javelin-cts
 # routing reads. The step runs again whenever the global route is newer than
 # its mark. GRT_FLAT_QUADRANT_DIR names a quadrant folder as sign-off writes
 # it; by default the quadrant's final netlist and parasitics serve.
-# The step is off unless JAVELIN_GRT_FLAT is 1. On run r23 its global route,
-# made again from the stage's database, read hold at FF 49 ps worse than the
-# global-route stage had reported for the same netlist (-34.9 against
-# +14.4 ps on the quadrant's views; -31.0 ps flat on 653 endpoints), and
-# run r23 was routed without the step to learn which of the two routing
-# bears out (the run record "Run r23" in runs/).
+# The step is off unless JAVELIN_GRT_FLAT is 1. Its first version routed the
+# database globally again to time it, and on run r23 that route read hold at
+# FF 49 ps worse than the stage had for the same netlist, while sign-off
+# after detailed routing bore out the stage (the run record "Run r23" in
+# runs/). The stage now writes its netlist and parasitics
+# (flow/javelin/post_grt.tcl) and the step times those; it stays off until a
+# routed run has borne out its fixes.
 GRT_FLAT_QUADRANT_DIR ?=
 JAVELIN_GRT_FLAT ?= 0
 javelin-grt-flat: javelin-grt

@@ -82,6 +82,14 @@ export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
+# Share of M2 and M3 that global routing keeps for pin access in the band's
+# west part (javelin_routing_layers in flow/javelin/setup.tcl). Run r24 kept
+# 0.45 and 0.30 there: M2's demand fell from 349,207 to 284,950 tracks and
+# the route grew 5%, but setup before the repair at global route fell from
+# -104.5 to -319.0 ps, with -249.9 ps left after it on the crossbar lanes
+# into quadrant 0, so the shares stay at the M2 to M6 figure of 0.10.
+export GRT_M2_ADJUSTMENT ?= 0.10
+export GRT_M3_ADJUSTMENT ?= 0.10
 # Setup margin of the repair at global route, in ps (post_grt.tcl says why)
 export GRT_SETUP_MARGIN ?= 50
 # Slew and hold repair only after the tree, on placement parasitics

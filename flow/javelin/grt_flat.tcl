@@ -8,9 +8,8 @@
 # detailed routing, and its routing then cost as much as the first hour of a
 # full detailed route. This step makes them here instead, on the global
 # router's parasitics:
-#   1. routes the global-route database again with the settings of
-#      flow/javelin/pre_grt.tcl, whose obstructions the database holds, and
-#      writes its netlist and the global router's parasitics;
+#   1. takes the netlist and the global-route parasitics that the
+#      global-route stage wrote at its end (flow/javelin/post_grt.tcl);
 #   2. times the die flat (scripts/targets/flat_timing.tcl at FF, for the
 #      hold misses in every mode) and sizes the top's drivers on flat paths
 #      (flow/javelin/flat_sizing.tcl at SS, with GRT_FLAT_SETUP_MARGIN),
@@ -18,8 +17,8 @@
 #      parasitics (GRT_FLAT_QUADRANT_DIR, a folder as sign-off writes it,
 #      or the quadrant's own results);
 #   3. applies the swaps and delays the hold endpoints (flow/lib/flat_edits.tcl),
-#      legalizes only the new and resized cells, routes the changed nets
-#      again and writes 5_1_grt_flat.odb.
+#      legalizes only the new and resized cells, routes globally again and
+#      writes 5_1_grt_flat.odb.
 # The step fails when a flat session does not run to the end. Misses that
 # remain after it are left to the closing ECO and sign-off.
 #
@@ -29,6 +28,14 @@
 # EST-0104 (inconsistent parasitics state), whether or not the global
 # router runs incrementally, so the edits are timed on the written
 # parasitics, read from the file as the closing ECO reads sign-off's.
+#
+# Run r23's first version of step 1 routed the database globally again in
+# this session. That route read hold at FF 49 ps worse than the stage had
+# for the same netlist (-34.9 against +14.4 ps on the quadrant's views, the
+# trunk's long legs 50 to 100 ps faster), while sign-off after detailed
+# routing of the stage's own routes found hold met (+6.6 ps at FF). The
+# database keeps only the guides, which give the estimator no parasitics
+# (GRT-0008), so the stage writes its own (the record "Run r23" in runs/).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/lib/common.tcl
 source $::env(PROJECT_ROOT)/flow/lib/flat_edits.tcl
@@ -47,11 +54,10 @@ if {$stage ni {lists edits}} {
 }
 set dir $::env(RESULTS_DIR)/grt_flat
 set global_route_args [setting GLOBAL_ROUTE_ARGS "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"]
+source $::env(PROJECT_ROOT)/flow/javelin/setup.tcl
 proc route_globally {args} {
   # As flow/javelin/pre_grt.tcl sets it; its obstructions are in the database
-  set_global_routing_layer_adjustment M7 0.0
-  set_global_routing_layer_adjustment M2-M6 0.10
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  javelin_routing_layers
   global_route {*}$::global_route_args {*}$args
 }
 set_propagated_clock [all_clocks]
@@ -64,32 +70,21 @@ set hold_threads [expr {max(1, $threads / 3)}]
 set sizing_threads [expr {max(1, $threads - $hold_threads)}]
 
 if {$stage == "lists"} {
-  # 1. Global route
-  pin_access
-  route_globally
-  estimate_parasitics -global_routing
-  puts "grt_flat: before the flat fixes"
-  report_worst_slack -max
-  report_worst_slack -min
-
-  file delete -force $dir
-  file mkdir $dir/javelin/layout $dir/javelin/parasitics $dir/lists
-  write_verilog $dir/javelin/layout/final.v
-  estimate_parasitics -global_routing -spef_file $dir/javelin/parasitics/grt.spef
-  # With two corners loaded the file name takes each corner's name
-  set spefs [dict create]
-  foreach {corner name} {SS slow TT slow FF fast} {
-    foreach file [list $dir/javelin/parasitics/grt_$name.spef $dir/javelin/parasitics/grt.spef] {
-      if {[file exists $file]} {
-        dict set spefs $corner $file
-        break
-      }
+  # 1. The global-route stage's netlist and parasitics
+  file delete -force $dir/lists
+  file mkdir $dir/lists
+  foreach file {layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef} {
+    if {![file readable $dir/javelin/$file]} {
+      error "grt_flat: $dir/javelin/$file not found; the global-route stage writes it (flow/javelin/post_grt.tcl)"
     }
-    if {![dict exists $spefs $corner]} {
-      error "grt_flat: no global-route parasitics written for $corner"
-    }
-    file delete -force $dir/javelin/parasitics/$corner.spef
-    file link -symbolic $dir/javelin/parasitics/$corner.spef [dict get $spefs $corner]
+  }
+  # The stage stamps its files with its instance count and cell area, which
+  # this database must match
+  set stream [open $dir/javelin/stamp.txt]
+  set stamp [string trim [read $stream]]
+  close $stream
+  if {$stamp != [grt_flat_stamp $block]} {
+    error "grt_flat: the stage's files ($stamp) do not match $::env(GRT_FLAT_IN) ([grt_flat_stamp $block])"
   }
 
   # The quadrant's folder

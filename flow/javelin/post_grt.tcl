@@ -43,3 +43,37 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -format end
+
+# Inputs of the flat step (flow/javelin/grt_flat.tcl): this stage's netlist
+# and its global-route parasitics at each corner. Run r23's flat step routed
+# the database globally again in a session of its own and read hold at FF
+# 49 ps worse than this stage did for the same netlist (-34.9 against
+# +14.4 ps on the quadrant's views); sign-off after detailed routing found
+# hold met (+6.6 ps at FF), as this stage had. A database keeps only the
+# guides, from which the estimator gets no parasitics (GRT-0008), so the
+# flat step times the routes that this stage made, as written here.
+set grt_flat_dir $::env(RESULTS_DIR)/grt_flat/javelin
+file delete -force $grt_flat_dir
+file mkdir $grt_flat_dir/layout $grt_flat_dir/parasitics
+write_verilog $grt_flat_dir/layout/final.v
+estimate_parasitics -global_routing -spef_file $grt_flat_dir/parasitics/grt.spef
+# With two corners loaded the file name takes each corner's name
+foreach {corner name} {SS slow TT slow FF fast} {
+  set found 0
+  foreach file [list $grt_flat_dir/parasitics/grt_$name.spef $grt_flat_dir/parasitics/grt.spef] {
+    if {[file exists $file]} {
+      file link -symbolic $grt_flat_dir/parasitics/$corner.spef [file tail $file]
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    error "post_grt: no global-route parasitics written for $corner"
+  }
+}
+source $::env(PROJECT_ROOT)/flow/lib/flat_edits.tcl
+set stream [open $grt_flat_dir/stamp.txt w]
+puts $stream [grt_flat_stamp [ord::get_db_block]]
+close $stream
+puts "post_grt: netlist and parasitics for the flat step written to $grt_flat_dir"
+

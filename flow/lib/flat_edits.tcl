@@ -103,3 +103,17 @@ proc flat_apply_hold_pins {file cell margin setup_floor prefix tag} {
   puts "$tag: $inserted hold buffers for flat timing from $file, [llength $short] pins left short of hold"
   return [list $inserted $short]
 }
+
+# Instance count and total cell area (database units), with which the
+# global-route stage stamps the files of the flat step
+proc grt_flat_stamp {block} {
+  set count 0
+  set area 0
+  foreach inst [$block getInsts] {
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + wide([$master getWidth]) * [$master getHeight]}]
+  }
+  return "$count instances, area $area"
+}
+

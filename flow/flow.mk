@@ -249,6 +249,11 @@ JAVELIN_ECO_LIGHT_NETS = sclk_u_quadrant* sclk_chain* cclk_a_chain* cclk_b_chain
 # (58.4 ps on run r21's worst lane path).
 JAVELIN_ECO_SWAPS ?=
 JAVELIN_ECO_HOLD_PINS ?=
+# The log of an earlier attempt of the same ECO, whose cells without an
+# access point (DRT-1231) are opened before the first routing
+JAVELIN_ECO_ACCESS_LOG ?=
+# 1 routes every net again from its guides after the edits (flow/lib/eco.tcl)
+JAVELIN_ECO_ROUTE_ALL ?= 0
 javelin-eco:
 	@mkdir -p $(JAVELIN_ECO_RESULTS)
 	@cp $(addprefix $(call flow_results,javelin)/,1_2_yosys.v 1_synth.sdc scan_chains.txt bumps.toml outline.txt) $(JAVELIN_ECO_RESULTS)/
@@ -258,7 +263,7 @@ javelin-eco:
 	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW_SLOW=$(JAVELIN_ECO_CLOCK_SLEW_SLOW) \
 	  ECO_VIOLATIONS=$(JAVELIN_ECO_SIGNOFF)/routing/violations.txt ECO_LIGHT_RULE=trunk_2s \
 	  ECO_LIGHT_RULE_NETS="$(JAVELIN_ECO_LIGHT_NETS)" ECO_SWAPS=$(JAVELIN_ECO_SWAPS) \
-	  ECO_HOLD_PINS=$(JAVELIN_ECO_HOLD_PINS) ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_FLAT_HOLD_MARGIN=5 ECO_HOLD_SETUP_FLOOR=60),$@)
+	  ECO_HOLD_PINS=$(JAVELIN_ECO_HOLD_PINS) ECO_ACCESS_LOG=$(JAVELIN_ECO_ACCESS_LOG) ECO_ROUTE_ALL=$(JAVELIN_ECO_ROUTE_ALL) ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_FLAT_HOLD_MARGIN=5 ECO_HOLD_SETUP_FLOOR=60),$@)
 	@klayout -zz -r flow/javelin/quadrant_gds.py -rd in_gds=$(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_VARIANT)/6_final.gds \
 	  -rd kit="$(JAVELIN_KIT_GDS)" -rd out_gds=$(JAVELIN_ECO_RESULTS)/quadrant_refs.gds
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),FLOW_VARIANT=$(JAVELIN_ECO_VARIANT) $(JAVELIN_TREE_VT) do-finish do-gds),$@ final)

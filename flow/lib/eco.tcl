@@ -139,7 +139,46 @@ foreach net [$block getNets] {
 }
 
 # Drop the wires of the cells beside every new or resized cell as well, whose
-# pin access the new neighbour can take away
+# pin access the new neighbour can take away: in its row, and in the rows
+# above and below, whose pins meet it at the shared rail. Run r23's closing
+# ECO dropped only those in the same row, and its detailed routing stopped
+# four times on a flop pin without an access point (DRT-1231, three SE pins
+# and one D pin of SDFHx1 flops), each time on a net that this step had not
+# opened, until the attempts ran out after 2 h 17 min.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
+}
+proc drop_wires_beside {boxes reach} {
+  upvar rows rows
+  set row_height [dbu 0.27]
+  set neighbours {}
+  foreach box $boxes {
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry x1 x2 - inst
+        if {$x2 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach} {
+          lappend neighbours $inst
+        }
+      }
+    }
+  }
+  set dropped 0
+  foreach inst [lsort -unique $neighbours] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+  }
+  return $dropped
+}
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -147,32 +186,39 @@ foreach inst [$block getInsts] {
     lappend changed_boxes [$inst getBBox]
   }
 }
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [dbu 1.0]
-set neighbours {}
-foreach box $changed_boxes {
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x1 x2 inst
-    if {$x2 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach} {
-      lappend neighbours $inst
+incr touched [drop_wires_beside $changed_boxes [dbu 1.0]]
+
+# Open the cells that an earlier attempt of this ECO found without an access
+# point (ECO_ACCESS_LOG, that attempt's log; see DRT-1231 below), with the
+# cells beside them. Run r23's second attempt stopped first on the same pin
+# as its first, so the router's misses repeat from one attempt to the next.
+set access_cells {}
+if {[info exists ::env(ECO_ACCESS_LOG)] && $::env(ECO_ACCESS_LOG) != ""} {
+  set stream [open $::env(ECO_ACCESS_LOG)]
+  set text [read $stream]
+  close $stream
+  set boxes {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {$name in $access_cells} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      error "eco: no cell $name of $::env(ECO_ACCESS_LOG)"
+    }
+    lappend access_cells $name
+    lappend boxes [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
     }
   }
-}
-foreach inst [lsort -unique $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
+  incr touched [drop_wires_beside $boxes [dbu 3.0]]
+  puts "eco: [llength $access_cells] cells without an access point in $::env(ECO_ACCESS_LOG) opened, with their neighbours"
 }
 
 # Route again every net of a violation in sign-off's routing check
@@ -246,15 +292,34 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) == 1} {
 }
 global_route -end_incremental
 
+# Or route every net again from its guides (ECO_ROUTE_ALL = 1), as a fresh
+# detailed routing does. On the top every pass of the ECO's routing covers
+# the whole die anyway (26 to 27 minutes a pass in run r23's ECO, as in a
+# full routing's first passes), and a fresh routing has never stopped on
+# DRT-1231.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) == 1} {
+  set opened 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr opened
+    }
+  }
+  puts "eco: every net routed again from its guides, $opened wires dropped"
+}
+
 # Route the touched nets and fill again. The router can stop on a pin without
 # an access point (DRT-1231) on a net that the repair did not touch: drop the
-# wires of every net of that pin's cell too and route again.
+# wires of every net of that pin's cell and of the cells beside it (3 um, and
+# the rows above and below) and route again, up to ECO_ROUTE_ATTEMPTS times.
 set log_file [glob -nocomplain $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM)*.log]
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 8}]
+set seen_1231 $access_cells
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
     break
   }
-  if {$attempt > 3 || ![string match *DRT-1231* $message] || $log_file == {}} {
+  if {$attempt >= $attempts || ![string match *DRT-1231* $message] || $log_file == {}} {
     error $message
   }
   set stream [open [lindex $log_file 0]]
@@ -262,21 +327,28 @@ for {set attempt 1} {1} {incr attempt} {
   close $stream
   set cells {}
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {$cell ni $seen_1231} {
+      lappend cells $cell
+    }
   }
+  set boxes {}
   foreach name [lsort -unique $cells] {
     set inst [$block findInst $name]
     if {$inst == "NULL"} {
       error "eco: no cell $name behind DRT-1231"
     }
+    lappend seen_1231 $name
+    lappend boxes [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "eco: routing the nets of $name again after DRT-1231"
+    puts "eco: routing the nets of $name and of its neighbours again after DRT-1231 (attempt $attempt)"
   }
+  puts "eco: [drop_wires_beside $boxes [dbu 3.0]] more nets opened beside them"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -418,6 +418,30 @@ tree and global-route parasitics. They are not sign-off figures.
      - 0 (1,773 s, 12 threads)
      - 5 (3 spacing to the keep-out's obstruction at its west edge, 2 M6 shorts); DRC clean; LVS the one short
      - as r14
+   * - r23e
+     - javelin
+     - as r23; closing ECO (flow of commits 2877850 and before) on run r23's sign-off extraction, with its flat lists
+     - ECO edits made; detailed routing not finished: the first attempt stopped four times on DRT-1231 (2 h 17 min, 14 threads, peak 34.8 GB); the third passed those pins, stopped on a fifth at the start of its third pass, routed again past it (12,762 and 5,353 violations after two passes, 12 threads) and ended with the session
+     - 89 cells added, 743 nets opened (1,694 with the neighbours)
+     - see the record
+     - +15.7 on the views after the ECO's setup repair, before routing (sign-off -23.2 before the ECO)
+     - see the record
+     - +10.5 ps on the views before routing
+     - not reached
+     - not reached
+     - as r14
+   * - r24
+     - javelin
+     - as r23 (run r23's clock tree database); M2 0.45 and M3 0.30 kept in the band's west part; flow of commit 86e6fa3 but for those shares
+     - global route with repair (7,297 s at 3 threads), the flat step's first session; refused at global route
+     - 8 hold buffers at global route, 822 slew buffers
+     - see the record
+     - flow -89.6 at global route (-319.0 before the repair; run r23 -104.5 and +19.3)
+     - see the record
+     - flow +9.8 ps at global route; flat f1/FF +4.2 ps
+     - 0 (19 congestion iterations)
+     - not reached
+     - as r14
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
@@ -435,4 +459,6 @@ run r15g) and "Routing hotspots, band outliers and repair at global route
 r20's sign-off misses at their causes" (run r21), "Run r22: the quadrant's
 edge abstract, lighter trunk legs and flat timing" (runs r21e and r22) and
 "Run r23: the top on derated quadrant views, and flat timing before detailed
-routing" (run r23, and the flat step on runs r22 and r23).
+routing" (run r23, and the flat step on runs r22 and r23) and "Run r23's
+closing ECO, and run r24: pin-access reserve in the band" (runs r23e and
+r24).

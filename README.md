@@ -57,10 +57,9 @@ um; die 338.256 x 507.330 um, 171,607 um2), as the specification's sections
 ECO, with its reason from the top's sign-off: commit bbfc18f, the reserved
 vault command bits driven at the top.
 
-Where things stand (the run records "Run r22: the quadrant's edge abstract,
-lighter trunk legs and flat timing" and "Run r23: the top on derated
-quadrant views, and flat timing before detailed routing" in `runs/` have the
-detail):
+Where things stand (the run records "Run r23: the top on derated quadrant
+views, and flat timing before detailed routing" and "Run r23's closing ECO,
+and run r24: pin-access reserve in the band" in `runs/` have the detail):
 
 - The quadrant (run r15 on the RTL of commit bbfc18f, closing ECO r15v by
   threshold swaps) is routed to GDS and has had a whole `signoff run` in
@@ -69,7 +68,7 @@ detail):
 - The latest signed-off top is run r23 (flow of commit f0d4546 on quadrant
   r15x, which is r15v with the edge abstract and the derated views):
   **SIGNOFF FAIL**, 25 checks passed. It is the top before its closing ECO,
-  which has not yet run on it. Its misses, each in `signoff/pending`: setup
+  which has not yet run to the end (below). Its misses, each in `signoff/pending`: setup
   -23.2 ps at f1/SS on 6 endpoints (crossbar lane paths into and out of the
   quadrants, and two configuration budget registers into quadrant 3); slew over 320 ps at 39 pins at SS (worst
   467.6 ps), 8 at TT and FF; five wiring faults that detailed routing left
@@ -88,14 +87,30 @@ detail):
   misses setup by 35.4 ps on 10 endpoints and shift hold by 18.3 ps on 3
   (`link0_ready` and two bank-closed inputs), against 67.4 ps on 338 and
   19.9 ps on 57 for run r21; hold in f1 and f2 is met.
-- `make javelin-grt-flat JAVELIN_GRT_FLAT=1` (commit d0f0a0c) applies flat
-  timing's swaps and hold buffers on the global route, before detailed
-  routing, so that the routed ECO can shrink. It is off: it routes the
-  global-route database again to time it, and on run r23 that global route
-  read hold 49 ps worse than the stage's own (-34.9 against +14.4 ps on the
-  views, -31.0 ps flat on 653 endpoints), while sign-off after detailed
-  routing found hold met (+6.6 ps at f1/FF). The step must time the
-  stage's own routes instead.
+- Run r23's closing ECO (variant r23e) made its edits (41 flat swaps, 2
+  flat hold buffers, 80 slew buffers, 6 threshold swaps for setup, 7 hold
+  buffers, 743 nets to route again), but detailed routing stopped four times
+  on flop pins without an access point (DRT-1231), on flops that no edit
+  resized or moved, and the attempt ended after 2 h 17 min. With the ECO's new
+  handling (commit 2877850: the neighbours of each such cell opened, an
+  earlier attempt's misses opened before routing, up to 8 attempts) the
+  next attempt passed the four known pins, stopped on a fifth at the start
+  of its third pass, routed again past it (12,762 and 5,353 violations
+  after its first two passes) and was in its third pass when the session
+  ended, which ended the run; each pass takes 26 to 27 minutes, since the
+  router's passes cover the whole die. The ECO has no routed result yet.
+- The flat step now times the global-route stage's own routes, which the
+  stage writes at its end (commit 86e6fa3). On run r24 its flat hold at FF
+  in f1 read +4.2 ps, in line with run r23's flat timing after routing
+  (+4.5 ps), where the first version's global route made again had read
+  -31.0 ps on 653 endpoints. It stays off (`JAVELIN_GRT_FLAT=1` turns it on)
+  until a routed run bears out its fixes.
+- Run r24 tested one cause of detailed routing's first passes: it kept 45%
+  of M2 and 30% of M3 for pin access in the band's west part (10% before).
+  Global routing had no overflow, but setup before the repair at global
+  route fell from -104.5 to -319.0 ps and ended at -89.6 ps, so the setting
+  was refused at global route and the shares are back at 10%; run r24 was
+  not routed.
 - The flow's stage times on run r23: synthesis to global route 44 minutes at
   12 threads, detailed routing 2 h 57 min at 14 threads (peak 37.3 GB, 5
   violations left after 24 passes), final database and GDS 5.5 minutes,
@@ -120,11 +135,17 @@ detail):
   routed ECO is the step to fold into the flow before routing.
 
 What is open, in order: the closing ECO on run r23 (6 setup endpoints, 39
-slew pins, the 5 routing faults, and flat timing's 41 swaps and 3 shift
-hold misses), run to the end and signed off; the flat step on the global-route stage's own routes, so that
-its fixes come before routing; a rehearsal of `make signoff` from a clean
-clone; the views' clock pin edge and shift-mode arcs; and the release
-(hand-off from a clean `make signoff`, tag v1.0).
+slew pins, the 5 routing faults, and flat timing's 41 swaps and 3 shift hold
+misses), run to the end and signed off, with the router's stops on pins
+without access points either mended by the new handling or avoided by
+routing every net again from its guides (`JAVELIN_ECO_ROUTE_ALL=1`, not yet
+run); detailed routing's time at its cause (the first four passes take 95
+of 177 minutes; the first pass's violations are mostly on M2, and the
+congestion map shows the band's west part, which holds all of the top's
+logic at a placement density of 0.60, as the crowded region); the flat step proven on a
+routed run; a rehearsal of `make signoff` from a clean clone; the views'
+clock pin edge and shift-mode arcs; and the release (hand-off from a clean
+`make signoff`, tag v1.0).
 
 ## Using the repository
 

@@ -421,7 +421,7 @@ tree and global-route parasitics. They are not sign-off figures.
    * - r23e
      - javelin
      - as r23; closing ECO (flow of commits 2877850 and before) on run r23's sign-off extraction, with its flat lists
-     - ECO edits made; detailed routing not finished: the first attempt stopped four times on DRT-1231 (2 h 17 min, 14 threads, peak 34.8 GB); the third passed those pins, stopped on a fifth at the start of its third pass, routed again past it (12,762 and 5,353 violations after two passes, 12 threads) and ended with the session
+     - ECO edits made; detailed routing not finished: the first attempt stopped four times on DRT-1231 (2 h 17 min, 14 threads, peak 34.8 GB); the third passed those pins, stopped on a fifth at the start of its third pass, routed again past it (12,762, 5,353, 5,109, 2,865 and 2,722 violations after five passes, 12 threads, peak 32.5 GB) and ended with the session
      - 89 cells added, 743 nets opened (1,694 with the neighbours)
      - see the record
      - +15.7 on the views after the ECO's setup repair, before routing (sign-off -23.2 before the ECO)

@@ -75,9 +75,10 @@ and left 10,088 violations after the first pass, then stopped at the start
 of the third pass on the SI pin of ``entry[3][6]`` of the write arbiter's
 vault 6 queue, which no edit had resized or moved. The script opened that
 cell and the 54 nets beside it and routed again: 12,762 violations after
-the first pass and 5,353 after the second (26 minutes a pass, peak about
-31 GB), and its third pass began without a stop. It was still routing in
-that pass when the session ended, which ended the run, so the ECO has no
+the first pass, then 5,353, 5,109, 2,865 and 2,722 after the next four
+(33, 31, 10, 10 and 5 minutes at 12 threads, peak 32.5 GB); the third pass
+began without a stop. It was in its sixth pass when the session ended,
+which ended the run, so the ECO has no
 routed result and run r23's sign-off misses stand. The next attempt can
 start from both attempts' logs, or route every net again from its guides
 (``JAVELIN_ECO_ROUTE_ALL=1``, added in commit 2877850 and not yet run),

@@ -95,10 +95,11 @@ and run r24: pin-access reserve in the band" in `runs/` have the detail):
   handling (commit 2877850: the neighbours of each such cell opened, an
   earlier attempt's misses opened before routing, up to 8 attempts) the
   next attempt passed the four known pins, stopped on a fifth at the start
-  of its third pass, routed again past it (12,762 and 5,353 violations
-  after its first two passes) and was in its third pass when the session
-  ended, which ended the run; each pass takes 26 to 27 minutes, since the
-  router's passes cover the whole die. The ECO has no routed result yet.
+  of its third pass, routed again past it (12,762, 5,353, 5,109, 2,865 and
+  2,722 violations after its first five passes) and was in its sixth pass
+  when the session ended, which ended the run; its first two passes took
+  31 to 33 minutes each at 12 threads, since the router's passes cover the
+  whole die. The ECO has no routed result yet.
 - The flat step now times the global-route stage's own routes, which the
   stage writes at its end (commit 86e6fa3). On run r24 its flat hold at FF
   in f1 read +4.2 ps, in line with run r23's flat timing after routing

@@ -154,10 +154,12 @@ javelin_abstract = ABSTRACT_CORNER=$(1) ABSTRACT_ODB=$(JAVELIN_FINAL)/6_final.od
   ABSTRACT_QUADRANT_LIB=$(JAVELIN_QUADRANT_FINAL)/quadrant_$(1).lib ABSTRACT_OUTPUT=$(HANDOFF) \
   $(HANDOFF_OPENROAD) flow/javelin/abstract.tcl
 
+HANDOFF_VERDICTS = $(SIGNOFF_OUT)/handoff_verdicts.txt
 handoff:
-# Sign-off of both levels on these files
-	@tclsh flow/handoff/signed_off.tcl $(QUADRANT_SIGNOFF) $(QUADRANT_FINAL)/6_final.odb $(QUADRANT_FINAL)/6_final.gds
-	@tclsh flow/handoff/signed_off.tcl $(JAVELIN_SIGNOFF) $(JAVELIN_FINAL)/6_final.odb $(JAVELIN_FINAL)/6_final.gds \
+# Sign-off of both levels on these files: SIGNOFF PASS, or OPEN with its rows
+	@rm -f $(HANDOFF_VERDICTS)
+	@tclsh flow/handoff/signed_off.tcl $(HANDOFF_VERDICTS) $(QUADRANT_SIGNOFF) $(QUADRANT_FINAL)/6_final.odb $(QUADRANT_FINAL)/6_final.gds
+	@tclsh flow/handoff/signed_off.tcl $(HANDOFF_VERDICTS) $(JAVELIN_SIGNOFF) $(JAVELIN_FINAL)/6_final.odb $(JAVELIN_FINAL)/6_final.gds \
 	  $(addprefix $(JAVELIN_QUADRANT_FINAL)/,quadrant.lef quadrant_slow.lib quadrant_typical.lib quadrant_fast.lib)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -208,6 +210,6 @@ handoff:
 	@$(call handoff_copy,$(JAVELIN_SIGNOFF)/parasitics/FF.spef,javelin_fast.spef)
 
 # Manifest
-	@tclsh flow/handoff/manifest.tcl $(HANDOFF)
+	@tclsh flow/handoff/manifest.tcl $(HANDOFF) $(HANDOFF_VERDICTS)
 
 -include flow/flow.mk

@@ -1,6 +1,13 @@
 # Hand-off manifest
 
-lassign $argv handoff
+lassign $argv handoff verdicts
+if {![file readable $verdicts]} {
+  puts "handoff: no sign-off verdicts in $verdicts"
+  exit 1
+}
+set stream [open $verdicts]
+set signed [string trim [read $stream]]
+close $stream
 set sources [file join $handoff sources.txt]
 set stream [open $sources]
 set lines [split [string trim [read $stream]] "\n"]
@@ -35,6 +42,9 @@ if {$changes == ""} {
 set stream [open [file join $handoff MANIFEST.txt] w]
 puts $stream "Javelin-ARB hand-off views"
 puts $stream "commit $commit ($state)"
+puts $stream ""
+puts $stream "Sign-off of each level"
+puts $stream $signed
 puts $stream ""
 puts $stream [format "%-24s %11s  %-40s  %s" file bytes sha1 source]
 foreach line $lines {

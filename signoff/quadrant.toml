@@ -130,10 +130,6 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-[[timing.offset]]
-name = ["u_ingress/flit_fall*", "u_ingress/valid_fall*", "u_ingress/link_ready*"]
-reason = "pin-timed link registers on a short LCLK branch next to the west pins"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["*fifo/wptr*", "*fifo/rptr*"]

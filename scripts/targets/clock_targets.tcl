@@ -60,21 +60,6 @@ proc arrivals {pin edge} {
   return $found
 }
 
-# Registers that the quadrant's sign-off configuration lists as clocked apart
-proc offset_patterns {} {
-  set file [required_file [file join $::project_root signoff quadrant.toml] "quadrant sign-off configuration"]
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set patterns {}
-  foreach {entry names} [regexp -all -inline {\[\[timing\.offset\]\]\s*name\s*=\s*\[([^\]]*)\]} $text] {
-    foreach {quoted pattern} [regexp -all -inline {"([^"]+)"} $names] {
-      lappend patterns $pattern
-    }
-  }
-  return $patterns
-}
-
 # Load the level at the slow corner
 set clock_tree_built 1
 set modes [expr {$level == "javelin" ? {f1 f2} : {f1}}]
@@ -122,8 +107,7 @@ foreach mode $modes {
 
 # Insertion of every sink, grouped by scene and clock. Clock gates pass the
 # clock on to their own sinks, and the core clock mux's enable flops sit
-# ahead of the mux, so neither counts. SRAM clock pins and the pin-timed
-# registers are kept apart.
+# ahead of the mux, so neither counts. SRAM clock pins are kept apart.
 proc collect {pins macros} {
   foreach pin $pins {
     set instance [sta::get_full_name [$pin instance]]
@@ -143,11 +127,6 @@ proc collect {pins macros} {
     if {$cell_name == "fakeregfile_128x64"} {
       set group sram_insertion
     }
-    foreach pattern $::offsets {
-      if {[string match $pattern $instance] || [string match */$pattern $instance]} {
-        set group offset_insertion
-      }
-    }
     dict for {key arrival} [arrivals $pin $edge] {
       if {[dict exists $::source_arrival $key]} {
         lassign $key mode clock
@@ -157,10 +136,8 @@ proc collect {pins macros} {
   }
 }
 
-set offsets [offset_patterns]
 set insertion [dict create]
 set sram_insertion [dict create]
-set offset_insertion [dict create]
 collect [all_registers -clock_pins] 0
 collect [get_pins -quiet -hierarchical {*/wclk */rclk}] 1
 
@@ -220,11 +197,6 @@ foreach clock $link_clocks {
   note "$clock sinks (f1)" "[llength $entries] registers, latest $late, earliest $early"
   judge "$clock insertion from [dict get $source_port f1 $clock] (f1)" $longest 350
   judge "$clock skew (f1)" $skew 80
-  if {[dict exists $offset_insertion "f1 $clock"]} {
-    set apart [lsort -real -index 0 [dict get $offset_insertion "f1 $clock"]]
-    note "$clock pin-timed registers" [format "%d, insertion %.1f to %.1f ps, not in the skew" [llength $apart] \
-      [lindex $apart 0 0] [lindex $apart end 0]]
-  }
 }
 
 # SRAM clock pins, and their lead over the registers that drive their inputs

@@ -29,8 +29,11 @@ Hand-off views
 the databases that sign-off read, and it stops unless each level's sign-off
 report lists the hashes of that level's final database and GDS (and, at the
 top, of the quadrant LEF and Liberty views that the top was built on) and
-sign-off's parasitics exist for every corner. ``MANIFEST.txt`` then lists
-every file with its size, SHA-1 and source, and the commit of the checkout.
+sign-off's parasitics exist for every corner. It also stops unless each
+level's verdict is SIGNOFF PASS, or SIGNOFF OPEN, in which case each open item
+and each pending row of that level is copied into the manifest. ``MANIFEST.txt``
+then gives each level's verdict and lists every file with its size, SHA-1 and
+source, and the commit of the checkout.
 
 The run and commit columns below give the views of run r20's hand-off,
 written at commit 9eb28e3 with the run's records not yet committed. Check
@@ -121,7 +124,8 @@ them against ``MANIFEST.txt`` of the views that you receive.
      - none
      - 9eb28e3
    * - ``MANIFEST.txt``
-     - size, SHA-1 and source of every file, and the checkout's commit
+     - each level's sign-off verdict with its open items, and the size,
+       SHA-1 and source of every file, and the checkout's commit
      - ``make handoff``
      -
      - 9eb28e3, with local changes to the run's records
@@ -392,8 +396,8 @@ the quadrant's mux and the root of its link clock tree stand. The LCLK
 insertion is 223.6 ps with a skew of 25.7 ps inside the quadrant (run r15v,
 limit 350 ps and 80 ps), and from the die's pin 230.4 ps with a skew of
 36.0 ps (run r14 on quadrant r10v) and 225.8 ps at global route (run r15,
-estimate). The flit capture and ``link_ready`` registers sit on a short branch
-next to the west pins and are left out of the skew. The link ports are timed
+estimate). The flit capture and ``link_ready`` registers are sinks of the same
+tree as the rest of the link logic, and these figures include them. The link ports are timed
 against ``lclk<n>`` at the pin, so you need no link clock insertion to meet
 them.
 

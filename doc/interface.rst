@@ -186,21 +186,23 @@ are all equal.
 ``link<n>_ready`` is low while the link or the core is in reset (see
 `Resets`_), after a reset until the link has received the class budgets, and
 whenever the link's FIFOs lack room for one more flit beyond those already in
-flight. A link also slows down when its requests wait at a busy vault or when
-it is throttled (see `Throttle`_).
+flight. It is high in every other cycle. A link also slows down when its
+requests wait at a busy vault or when it is throttled (see `Throttle`_),
+because its FIFOs then fill.
 
 Deadlines
 ---------
 
 The block keeps a 16-bit core timestamp that counts core cycles from the end of
-the core reset and wraps. It can be read in ``TIMESTAMP``. When a header
-transfers, the link stamps its request with::
+the core reset and wraps. It can be read in ``TIMESTAMP``. When a read's header
+transfers, or a write's last data flit, the link stamps the request with::
 
    deadline = ts + BUDGET<class>   (modulo 2^16)
 
 Here ``ts`` is the timestamp as the link sees it, which lies between 8 core
-cycles before and 4 core cycles after the link cycle in which the header
-transferred.
+cycles before and 4 core cycles after the link cycle in which that flit
+transferred. A pause between a write's flits therefore does not count against
+its deadline.
 
 In a core cycle whose timestamp is ``now``, the *slack* of a request is
 ``deadline - now``, taken as a signed 16-bit number. A request is *urgent* when
@@ -208,8 +210,10 @@ its slack is less than ``URGENT_FLOOR``. A command is *late* when its slack is
 negative in the cycle in which it is picked, which is the core cycle before its
 command is at the vault pins. Of two deadlines, the earlier is the one whose
 16-bit difference from the other is negative. These comparisons are exact while
-no request waits more than 28,000 core cycles after its stamp, which the queue
-sizes and the throttle make unreachable in normal use.
+no request waits more than 28,000 core cycles after its stamp. Since a request
+is stamped once all of its flits are in, it then waits only inside the block,
+behind at most a queue's worth of requests with earlier deadlines, however long
+the host pauses a write packet.
 
 Vault controller
 ----------------
@@ -266,7 +270,7 @@ beat. Both are flagged in the command word on ``vault<v>_cmd``.
      - zero
      - always 0
 
-Bits 1, 12:5 and 46:35 are 0 when ``cmd_valid`` is 0. Every request that a link
+Bits 1 and 46:5 are 0 when ``cmd_valid`` is 0. Every request that a link
 takes issues exactly once, at the vault named in its header, unless a reset
 drops it.
 
@@ -318,8 +322,9 @@ stream.
 Closed banks
 ~~~~~~~~~~~~
 
-Drive ``vault<v>_bank_closed`` high for one cycle to report the banks that you
-have closed. The scheduler's use of the report is given under `Open rows`_.
+Drive bit *b* of ``vault<v>_bank_closed`` high to report that you have closed
+bank *b*. Each cycle in which bit *b* is high reports a close of bank *b*, so
+reports may follow in consecutive cycles. The scheduler's use of the report is given under `Open rows`_.
 
 Scheduling
 ----------
@@ -422,9 +427,10 @@ Where requests meet
    * - two register requests
      - They are served one at a time, in the order of their handshakes.
    * - a budget write and requests in flight
-     - A request whose header transfers 40 or more core cycles after
-       ``reg_ack`` of the write falls is stamped with the new budget. One
-       that transfers earlier is stamped with the old or the new budget.
+     - A request whose stamping flit (a read's header, a write's last data
+       flit) transfers 40 or more core cycles after ``reg_ack`` of the write
+       falls is stamped with the new budget. One whose flit transfers earlier
+       is stamped with the old or the new budget.
        Deadlines already stamped are kept.
    * - an urgent floor write and picks
      - If ``reg_ack`` of the write rises at the start of core cycle *c*,
@@ -540,7 +546,8 @@ follows:
      - A write takes effect at the picks as given under `Where requests
        meet`_.
    * - ``MISS_THRESHOLD``
-     - Every throttle decision after ``reg_ack`` rises uses the new value.
+     - Each decision uses the value that the register holds 31 core cycles
+       after the epoch boundary, the cycle before ``THROTTLE`` changes.
        Writing 0 ends a throttle at the next decision.
    * - ``THROTTLE``
      - Changes 32 core cycles after each epoch boundary.
@@ -617,6 +624,9 @@ at its own falling edge. The core clock pauses, shows no pulse shorter than
 source. The core logic pauses with it. Keep ``cclk_sel`` unchanged for at
 least 15 ns after each change. ``test_mode`` may change only while
 ``core_rst_n`` is asserted.
+
+A core switch leaves the link clocks as they are, and either core source works
+with either link period. The rates and the latency are stated for F1 and F2.
 
 Port timing
 -----------
@@ -753,8 +763,8 @@ from the change of the reset pin.
      - ``link<n>_ready`` is low from 4 link cycles on
    * - ``core_rst_n`` falls
      - every ``link<n>_ready`` is low from 12 cycles of the slower clock on,
-       ``reg_ack`` from 6 core cycles on, and every vault output is 0 from
-       8 core cycles on
+       ``reg_ack`` from 6 core cycles on, ``reg_rdata`` is 0 from 7 core
+       cycles on, and every vault output is 0 from 8 core cycles on
    * - ``link<n>_rst_n`` rises
      - ``link<n>_ready`` stays low for at least 2 more link cycles
    * - ``core_rst_n`` rises
@@ -777,8 +787,9 @@ The core logic leaves reset at the fourth rising edge of CCLK after
 ``core_rst_n`` rises, or the fifth in the same case. In its first cycle out of
 reset the timestamp is 0 and the first throttle epoch begins. In the next cycle
 every vault outputs the ``abort`` word. A register request that is high when
-the core reset ends is served after it from the start, so ``reg_ack`` rises no
-earlier than the third edge after the core logic leaves reset. Every
+the core reset ends is served after it from the start. ``reg_ack`` rises at
+the third CCLK edge after the core logic leaves reset, or at the fifth or sixth
+edge after ``reg_req`` rises if that is later. Every
 ``link<n>_ready`` returns once its link has the budgets again, about five core
 cycles and four link cycles after the pin rises, and flits are taken from the
 first cycle in which it is high.

@@ -187,7 +187,7 @@ command word carries an optional command and an optional write-data beat.
      - zero
      -
 
-Command fields 12:5 and 46:35 are zero when ``cmd_valid`` is 0. A write's data
+Bits 1 and 46:5 are 0 when ``cmd_valid`` is 0. A write's data
 follows its command as 16 beats of 64 bits: data flit *f* (0 to 3) gives beats
 4f to 4f+3, beat *b* of a flit being flit bits 64b+63 to 64b. Each vault carries
 one write stream at a time, in the order in which the writes issued. Once the
@@ -211,7 +211,10 @@ touch it.
 The ingress stamps each request with ``deadline = ts + budget[class]``, where
 ``ts`` is the timestamp as synchronized into the link domain (a few cycles
 behind the core's count) and ``budget`` is the class budget register, 12 bits,
-in core cycles.
+in core cycles. A read is stamped when its header transfers. A write is stamped
+when its last data flit transfers, since the host may pause a write packet
+between its flits for as long as it likes, and that pause is no part of the
+block's wait.
 
 In the core domain, with ``now`` the current timestamp:
 
@@ -224,8 +227,10 @@ In the core domain, with ``now`` the current timestamp:
   older entry.
 
 These comparisons are exact while no request waits more than 28,000 cycles
-past its stamping, which the throttle and the queue sizes make unreachable in
-normal use.
+past its stamping. Every request is stamped once all of its flits are in, so
+from its stamp it waits only inside the block: its deadline lies at most 4,095
+cycles ahead, and once it is urgent only requests with earlier deadlines, of
+which the queues hold a bounded number, go before it at its vault.
 
 Request flow
 ------------
@@ -250,8 +255,10 @@ comes straight from a flop clocked by the rising edge of LCLK.
   flits already in flight.
 
 For each header the ingress builds the descriptor and writes it to descriptor
-FIFO *k* mod 2, *k* counting descriptors since the last link or core reset. Data flits go to
-the data FIFO in arrival order.
+FIFO *k* mod 2, *k* counting descriptors since the last link or core reset. It
+writes a read's descriptor after its header and a write's after the write's
+last data flit, and keeps the write's place in its FIFO from the header on.
+Data flits go to the data FIFO in arrival order.
 
 A core reset does not reset the ingress packet counter. If a core reset arrives
 while a write packet is partly received, the ingress discards the remaining data
@@ -997,10 +1004,11 @@ The sustained workloads are:
   flits in five; every link must accept at least 800 permille;
 - **hot vault**: all four links read from one vault; that vault must issue a
   command in every core cycle (1,000 permille);
-- **pair**: one link alternates reads between two vaults of one quadrant; each
-  (source link, vault) pair carries up to ``QUEUE_DEPTH``/3 commands a cycle,
-  so the two together carry the link's full rate of 1.11 descriptors a core
-  cycle.
+- **pair**: one link alternates reads between two vaults of one quadrant on
+  different lanes (vault bit 0 differs); each (source link, vault) pair
+  carries up to ``QUEUE_DEPTH``/3 commands a cycle, so the two together carry
+  the link's full rate of 1.11 descriptors a core cycle. Two vaults on one lane
+  carry one descriptor a core cycle.
 
 Uncontended read latency, F1, from the link cycle in which the flit transfers
 to the cycle in which its command is at the vault pin:

@@ -24,8 +24,9 @@ with ``--top-module javelin_tb``, and start the binary with one entry, for
 example ``+test=picks +seed=2 +period_ns=1.111``. The last line of a passing
 run is ``BENCH PASS``. A failing check prints ``BENCH FAIL``, the simulation
 time and the reason, and stops the run. Each phase prints one line as it ends.
-The twelve runs take about 17 s of simulation together, and the sign-off bench
-check, compile included, about 140 s with five threads.
+The twelve runs take about 11 s together on this machine, of which the paused
+write takes 4.6 s, and the sign-off bench check, compile included, about 90 s
+with three jobs.
 
 ``+period_ns`` sets the period of ``cclk_a``. The other clocks run at their
 specified periods: ``cclk_b`` 1.667 ns, ``lclk0`` to ``lclk3`` 1.0 ns (2.0 ns
@@ -142,6 +143,19 @@ Runs
        reads 0x12 and ``MISSES1`` reads 6 after the first epoch, link 2
        issues at most 104 commands in 400 throttled cycles, and a threshold
        of 0 throttles nothing.
+   * - ``+then=late_data`` (in the ``test=registers`` run)
+     - F1, after ``test=registers``. Budget 0 for class 0 and 200 for the
+       others, floor 4,095, miss threshold 0. Link 0 sends a write header to
+       vault 9 and holds its data for 29,100 core cycles. From cycle 29,000
+       links 1 and 2 send urgent class 1 writes to vault 9 back to back, and
+       link 0 then sends its four data flits. A second case has floor 16,
+       budget 100 for every class and the data 40,000 cycles after the
+       header, with no other traffic.
+     - Link 0's write issues within 48 core cycles of its last data flit in
+       both cases: with ``late`` at 1 and one miss in ``MISSES0`` in the
+       first, with ``late`` at 0 and no miss in the second. With the write
+       stamped at its header, the first case fails, because the deadline
+       compare has wrapped and the write is no longer urgent.
    * - ``test=bursts``
      - F1. Eight rounds of six-write bursts on all four links, each link
        starting at a different cycle (design review R13). Then all four
@@ -201,8 +215,9 @@ reads and writes that the model checked. The runs also print these lines:
      - ``M1:``, one line for each round
      -
    * - ``test=registers``
-     - ``throttle:``, commands of link 2 in 400 throttled cycles
-     - 98
+     - ``throttle:``, commands of link 2 in 400 throttled cycles;
+       ``paused write:``, core cycles from the last data flit to the issue
+     - 98; 19
    * - ``test=bursts``
      - ``burst``, accepted permille per link; ``slots:`` and ``relays:``
        (two lines), the most writes that each link held
@@ -299,13 +314,13 @@ flits of each write. Each cycle it checks every vault's command word and beat:
 - each write's 16 beats match its flits, in issue order at each vault, the
   first at least two cycles after the command and the rest in consecutive
   cycles, with ``wdata_last`` on the 16th;
-- the ``late`` flag agrees with the class budget in force when the header was
-  accepted, as below;
+- the ``late`` flag agrees with the class budget in force when the request was
+  stamped (a read at its header, a write at its last data flit), as below;
 - every request that a link accepted issues by the end of the run, and every
   stream completes.
 
 The model does not know the timestamp that the ingress stamped, only the core
-cycle in which the flit was accepted. It allows the stamped timestamp to lie
+cycle in which the stamping flit was accepted. It allows the stamped timestamp to lie
 from 4 cycles ahead of that count to 8 cycles behind it. A command that issues
 *E* core cycles after acceptance with budget *B* must be late when *E* − 4 > *B*
 and must not be late when *E* + 8 ≤ *B*. Between the two either value is
@@ -1404,11 +1419,11 @@ mux and are left out.
      - ``f1``
      - 80 ps
 
-Two groups of clock pins are printed apart and not judged. The pin-timed link
-registers, which the quadrant's sign-off configuration lists under
-``[[timing.offset]]``, sit on a short LCLK branch by design, so they are left
-out of the LCLK skew. The SRAM clock pins are clocked early on purpose. For
-these the script prints their insertion and their lead over the registers that
+The link capture registers (``flit_fall``, ``valid_fall``) and ``link_ready``
+are sinks of the quadrant's one LCLK tree and are judged with every other LCLK
+register, here and in sign-off's port-register skew. The SRAM clock pins are
+printed apart and not judged, because they are clocked early on purpose. For
+them the script prints their insertion and their lead over the registers that
 drive their inputs, against the planned 40 to 60 ps. Hold at the SRAM inputs is
 judged by sign-off timing. At the quadrant level the insertion from ``cclk`` is
 printed beside the plan's 250 ps budget for the quadrant tree, because only the
@@ -1603,6 +1618,14 @@ scripts run.
      - 2.62% and 2.38% pass; 3.12% on VDD fails; a rail in one level only,
        the report without drop items and a missing file are errors; exit 1
        on each failure
+   * - ``flow/handoff/signed_off.tcl``
+     - reports written by hand in the form of sign-off's ``report.json``, with
+       the verdicts PASS, OPEN, FAIL and PARTIAL, one without the view's hash,
+       one that does not parse, and a missing one
+     - PASS and OPEN accepted, OPEN with its open item and the level's
+       pending rows written for the manifest; FAIL and PARTIAL refused as not
+       signed off, the missing hash, the unparsed and the missing report are
+       errors; exit 1 on each refusal
 
 The CCLK figure of variant ``r1`` already shows that the quadrant tree alone
 takes 404 ps of the 590 ps, against the 250 ps planned, which leaves 186 ps for

@@ -4,6 +4,7 @@ module javelin_tb;
 
   // run settings
   string test = "workload";
+  string then_test = "";
   int seed = 1;
   real cclk_a_period = 1.111;
   real cclk_b_period = 1.667;
@@ -168,6 +169,7 @@ module javelin_tb;
     real period;
     if ($value$plusargs("test=%s", test)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
+    if ($value$plusargs("then=%s", then_test)) begin end
     if ($value$plusargs("period_ns=%f", period)) cclk_a_period = period;
     void'($urandom(seed));
     phase_a = 0.05 + 0.001 * ($urandom % 500);
@@ -179,6 +181,7 @@ module javelin_tb;
       link_period = 2.0;
     end
     if (test == "shift" || test == "picks") watchdog_ns = 25000.0;
+    if (test == "late_data" || then_test == "late_data") watchdog_ns = 120000.0;
     if (test == "shift") test_mode = 1;
     // Run every link on one clock, so that the model knows which deadlines are equal.
     if (test == "order") begin
@@ -272,6 +275,7 @@ module javelin_tb;
   localparam int SLOT_FILL = 10;
   localparam int LANE_FILL = 11;
   localparam int FAR_FILL = 12;
+  localparam int HOT_WRITE = 13;
   localparam int FILL_VAULTS = 12;
   localparam int FILL_CYCLES = 1600;
   localparam int LANE_FILL_CYCLES = 1000;
@@ -370,6 +374,9 @@ module javelin_tb;
       end
       SLOT_FILL: begin
         void'(push_request(link, 1, 3, (count + 5 * link) % FILL_VAULTS, int'($urandom % 16), int'($urandom % 4), int'($urandom % 128)));
+      end
+      HOT_WRITE: begin
+        void'(push_request(link, 1, random_class(), hot_vault, 2 + count % 6, int'($urandom % 32768), int'($urandom % 128)));
       end
       FAR_FILL: begin
         void'(push_request(link, 1, 3, 4 * (link < 2 ? 3 : 1) + (count + link) % 2, int'($urandom % 16), int'($urandom % 4),
@@ -577,6 +584,8 @@ module javelin_tb;
   // Hold every reset from time 0 and release them together. Checks begin once the resets have acted on the random start state.
   task automatic start_run(input bit shortest);
     real hold = (shortest ? 32 : 64) * slower_period();
+    // A second test in one run goes on from where the first left off
+    if (model.started) return;
     #(12 * slower_period() + 0.5);
     checks_on = 1;
     model.core_quiet_ns = 8 * core_view_period();
@@ -1422,6 +1431,124 @@ module javelin_tb;
     $display("registers: throttle, miss counts and the disabled threshold correct");
   endtask
 
+  // Writes paused between header and data: the deadline counts from the last data flit
+  localparam int PAUSE_VAULT = 9;
+  localparam int RIVALS_FROM = 29000;
+  localparam int DATA_AT = 29100;
+  localparam int LONG_PAUSE = 40000;
+
+  // An uncontended write reaches its vault pins about 21 core cycles after its last data flit: the
+  // 16-cycle read path and five cycles to move its flits into the buffer. Behind four outstanding
+  // writes it waits up to 17 more for the oldest to send its 16 beats, so 48 leaves 10 to spare.
+  localparam int DATA_TO_ISSUE = 48;
+
+  // Send a write header on link 0 and hold its four data flits back until release_data.
+  task automatic hold_write_data(input int class_id, input int vault, input int bank, input int row, output int tag,
+                                 output longint header_cycle);
+    longint count;
+    wait_idle_link(0);
+    count = model.accepted[0];
+    tag = push_request(0, 1, class_id, vault, bank, row, 0);
+    wait_flit(0, count + 1);
+    offer[0] = 0;
+    header_cycle = model.accept_cycle_of(0, tag);
+  endtask
+
+  task automatic release_data(input int tag, output longint stamp_cycle);
+    longint count = model.accepted[0];
+    offer[0] = 1;
+    wait_flit(0, count + 4);
+    stamp_cycle = model.stamp_cycle_of(0, tag);
+  endtask
+
+  // Wait for the write to issue within DATA_TO_ISSUE cycles of its last data flit, and give the bench's cycle count then.
+  task automatic wait_paused_issue(input int tag, input longint stamp_cycle, input longint pause, input string rivals,
+                                   output longint issue_count);
+    while (!model.is_issued(0, tag)) begin
+      if (model.core_cycle > stamp_cycle + DATA_TO_ISSUE)
+        fail($sformatf("link 0 write tag %0d, whose data came %0d cycles after its header, did not issue at vault %0d within %0d core cycles of its last data flit%s; its deadline must count from that flit",
+                       tag, pause, PAUSE_VAULT, DATA_TO_ISSUE, rivals));
+      @(posedge core_clock);
+    end
+    issue_count = core_cycles_since_reset;
+  endtask
+
+  // Read MISSES0 after the end of the epoch of an issue and after the next, since an issue within
+  // a few cycles of a boundary may count on either side of it.
+  task automatic misses_after(input longint issue_count, output int misses);
+    longint boundary = 1024 * ((issue_count - 8) / 1024 + 1);
+    logic [31:0] value;
+    misses = 0;
+    for (int k = 0; k < 2; k++) begin
+      while (core_cycles_since_reset < boundary + 1024 * k + 60) @(posedge core_clock);
+      if (core_cycles_since_reset > boundary + 1024 * k + 900) fail("MISSES0 read too late for its epoch");
+      reg_access(0, 16'h0040, 0, value);
+      misses += value;
+    end
+  endtask
+
+  task automatic test_late_data();
+    int tag;
+    longint header_cycle;
+    longint stamp_cycle;
+    longint issue_count;
+    int misses;
+    logic [31:0] value;
+    start_run(0);
+    set_budget(0, 0);
+    for (int c = 1; c < 4; c++) set_budget(c, 200);
+    set_floor(4095);
+    reg_write_value(16'h0024, 0);
+    wait_core(60);
+
+    // hold the data of a class 0 write
+    hold_write_data(0, PAUSE_VAULT, 1, 77, tag, header_cycle);
+    $display("paused write: link 0 header taken, data held for %0d core cycles", DATA_AT);
+    while (model.core_cycle < header_cycle + RIVALS_FROM) @(posedge core_clock);
+
+    // crowd the vault with urgent writes
+    hot_vault = PAUSE_VAULT;
+    class_low = 1;
+    class_high = 1;
+    mode[1] = HOT_WRITE;
+    mode[2] = HOT_WRITE;
+    reg_access(0, 16'h0040, 0, value);
+    if (value != 0) fail($sformatf("MISSES0 reads %0d before link 0 issued anything", value));
+    while (model.core_cycle < header_cycle + DATA_AT) @(posedge core_clock);
+
+    // release the data
+    release_data(tag, stamp_cycle);
+    wait_paused_issue(tag, stamp_cycle, stamp_cycle - header_cycle, ", while links 1 and 2 kept the vault busy with later deadlines",
+                      issue_count);
+    $display("paused write: issued %0d core cycles after its last data flit, with %0d writes of links 1 and 2 waiting",
+             model.issue_cycle_of(0, tag) - stamp_cycle, model.waiting_requests(1) + model.waiting_requests(2));
+    if (!model.is_late(0, tag)) fail("the paused link 0 write with a budget of 0 issued without the late bit (command bit 46)");
+    mode[1] = IDLE;
+    mode[2] = IDLE;
+    misses_after(issue_count, misses);
+    if (misses != 1) fail($sformatf("MISSES0 counted %0d misses in the epochs after the late link 0 write, expected 1", misses));
+    $display("paused write: late bit set and one miss counted in MISSES0");
+    drain("paused write behind urgent writes", 6000);
+
+    // A long pause with default settings must not make the write late.
+    set_floor(16);
+    for (int c = 0; c < 4; c++) set_budget(c, 100);
+    wait_core(60);
+    hold_write_data(2, PAUSE_VAULT, 1, 78, tag, header_cycle);
+    $display("long pause: link 0 header taken, data held for %0d core cycles", LONG_PAUSE);
+    while (model.core_cycle < header_cycle + LONG_PAUSE) @(posedge core_clock);
+    release_data(tag, stamp_cycle);
+    wait_paused_issue(tag, stamp_cycle, stamp_cycle - header_cycle, "", issue_count);
+    $display("long pause: issued %0d core cycles after its last data flit", model.issue_cycle_of(0, tag) - stamp_cycle);
+    if (model.is_late(0, tag))
+      fail($sformatf("the link 0 write with a budget of 100 issued %0d cycles after its last data flit but marked late",
+                     model.issue_cycle_of(0, tag) - stamp_cycle));
+    misses_after(issue_count, misses);
+    if (misses != 0) fail($sformatf("MISSES0 counted %0d misses after a link 0 write that was not late", misses));
+    $display("long pause: not late and no miss counted");
+    drain("long pause", 2000);
+  endtask
+
   // Design review R13: write bursts on every link at staggered starts, so the link and core clocks meet at several phases
   int bursts_finished = 0;
   int burst_permille [4] = '{0, 0, 0, 0};
@@ -1585,10 +1712,8 @@ module javelin_tb;
 
   // Main
 
-  initial begin
-    wait (settings_ready);
-    $display("javelin_tb: run %s, seed %0d, CCLK_A %0.3f ns", test, seed, cclk_a_period);
-    case (test)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "order": test_order();
       "picks": test_picks();
@@ -1600,8 +1725,17 @@ module javelin_tb;
       "f2": test_f2();
       "switch": test_switch();
       "shift": test_shift();
-      default: fail($sformatf("unknown run %s", test));
+      "late_data": test_late_data();
+      default: fail($sformatf("unknown run %s", name));
     endcase
+  endtask
+
+  initial begin
+    wait (settings_ready);
+    $display("javelin_tb: run %s%s, seed %0d, CCLK_A %0.3f ns", test, then_test == "" ? "" : {" then ", then_test}, seed,
+             cclk_a_period);
+    run_test(test);
+    if (then_test != "") run_test(then_test);
     $display("FIGURE cycles %0d", model.core_cycle);
     $display("checked %0d reads and %0d writes", model.checked_reads, model.checked_writes);
     $display("BENCH PASS");

@@ -62,6 +62,8 @@ module ref_model (
     bit core_cut;
     realtime accept_time;
     longint accept_cycle;
+    realtime stamp_time;
+    longint stamp_cycle;
     int budget;
     realtime issue_time;
     longint issue_cycle;
@@ -223,13 +225,6 @@ module ref_model (
     r.accept_time = link_edge_time[link];
     r.accept_cycle = core_cycle;
     headers_since_reset[link]++;
-    r.budget = budget[r.class_id];
-    r.budget_low = r.budget;
-    r.budget_high = r.budget;
-    if (core_cycle - budget_cycle[r.class_id] < BUDGET_SETTLE) begin
-      if (budget_before[r.class_id] < r.budget_low) r.budget_low = budget_before[r.class_id];
-      if (budget_before[r.class_id] > r.budget_high) r.budget_high = budget_before[r.class_id];
-    end
     r.read_writer = -1;
     r.last_beat_cycle = -1;
     r.earliest_memo = -1;
@@ -246,7 +241,21 @@ module ref_model (
       current_write[link] = r;
       packet_count[link] = 1;
     end else begin
+      stamp(r);
       complete(r);
+    end
+  endfunction
+
+  // A read is stamped at its header and a write at its last data flit, with the budget of that moment.
+  function automatic void stamp(request r);
+    r.stamp_time = link_edge_time[r.link];
+    r.stamp_cycle = core_cycle;
+    r.budget = budget[r.class_id];
+    r.budget_low = r.budget;
+    r.budget_high = r.budget;
+    if (core_cycle - budget_cycle[r.class_id] < BUDGET_SETTLE) begin
+      if (budget_before[r.class_id] < r.budget_low) r.budget_low = budget_before[r.class_id];
+      if (budget_before[r.class_id] > r.budget_high) r.budget_high = budget_before[r.class_id];
     end
   endfunction
 
@@ -300,6 +309,7 @@ module ref_model (
     packet_count[link]++;
     if (packet_count[link] == 5) begin
       packet_count[link] = 0;
+      stamp(r);
       complete(r);
     end
   endfunction
@@ -428,13 +438,13 @@ module ref_model (
   endfunction
 
   function automatic void check_late_flag(request r, bit late);
-    longint elapsed = core_cycle - r.accept_cycle;
+    longint elapsed = core_cycle - r.stamp_cycle;
     if (!check_late) return;
     if (elapsed - longint'(stamp_lead) > longint'(r.budget) && !late)
-      fail($sformatf("%s issued %0d cycles after acceptance with a budget of %0d but not marked late",
+      fail($sformatf("%s issued %0d cycles after its stamp with a budget of %0d but not marked late",
                      describe(r), elapsed, r.budget));
     if (elapsed + longint'(stamp_lag) <= longint'(r.budget) && late)
-      fail($sformatf("%s issued %0d cycles after acceptance with a budget of %0d but marked late",
+      fail($sformatf("%s issued %0d cycles after its stamp with a budget of %0d but marked late",
                      describe(r), elapsed, r.budget));
   endfunction
 
@@ -694,11 +704,11 @@ module ref_model (
   endfunction
 
   function automatic longint due_low(request r);
-    return r.accept_cycle - PICK_STAMP_LAG + r.budget_low;
+    return r.stamp_cycle - PICK_STAMP_LAG + r.budget_low;
   endfunction
 
   function automatic longint due_high(request r);
-    return r.accept_cycle + PICK_STAMP_LEAD + r.budget_high;
+    return r.stamp_cycle + PICK_STAMP_LEAD + r.budget_high;
   endfunction
 
   // Count the writes that the pick of this cycle sees as outstanding: issued in an earlier pick,
@@ -745,7 +755,7 @@ module ref_model (
     longint high;
     if (a == null || b == null || (a.link != b.link && !shared_clock)) return 2;
     if (a.budget_low != a.budget_high || b.budget_low != b.budget_high) return 2;
-    cycles = (a.accept_time - b.accept_time) / core_period_ns;
+    cycles = (a.stamp_time - b.stamp_time) / core_period_ns;
     low = longint'(a.budget - b.budget);
     high = low;
     if (cycles > 0.0001 || cycles < -0.0001) begin
@@ -758,8 +768,9 @@ module ref_model (
     return 2;
   endfunction
 
-  // Stamps of one link never decrease, so an older request of the link whose budget is no larger
-  // than any that can set the other's effective deadline goes first.
+  // Stamps of one link never decrease, because a write's last flit comes before the next header, so
+  // an older request of the link whose budget is no larger than any that can set the other's
+  // effective deadline goes first.
   function automatic bit due_before(view a, view b);
     int order = deadline_order(a.source, b.source);
     if (order == -1) return 1;
@@ -1010,6 +1021,11 @@ module ref_model (
   function automatic longint issue_cycle_of(int link, int tag);
     request r = find(link, tag);
     return r == null ? -1 : r.issue_cycle;
+  endfunction
+
+  function automatic longint stamp_cycle_of(int link, int tag);
+    request r = find(link, tag);
+    return r == null ? -1 : r.stamp_cycle;
   endfunction
 
   function automatic longint accept_cycle_of(int link, int tag);

@@ -45,6 +45,9 @@ module ingress (
   logic desc_valid;
   logic desc_fifo;
 
+  logic desc_held;
+  logic write_end;
+
   logic [1:0] data_pending;
   logic [1:0] desc0_pending;
   logic [1:0] desc1_pending;
@@ -120,14 +123,24 @@ module ingress (
 
   assign class_id = flit[HDR_CLASS_LO +: 2];
 
+  // A read is stamped and sent when its header transfers. A write is held here and stamped when its
+  // last data flit transfers, so that a pause inside the packet, which the host may make as long as it
+  // likes, does not count against its deadline. The wait from the stamp to the issue is then bounded
+  // by the queues and the throttle for every request.
+  assign write_end = accepted && packet_count == 3'd4 && desc_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
+      desc_held <= 1'b0;
       fifo_select <= 1'b0;
     end else begin
-      desc_valid <= accepted && header;
+      desc_valid <= (accepted && header && !flit[HDR_WRITE]) || write_end;
       if (accepted && header) begin
         fifo_select <= !fifo_select;
+        desc_held <= flit[HDR_WRITE];
+      end else if (write_end) begin
+        desc_held <= 1'b0;
       end
     end
   end
@@ -141,10 +154,14 @@ module ingress (
       desc.row <= flit[HDR_ROW_LO +: 15];
       desc.column <= flit[HDR_COLUMN_LO +: 7];
       desc.tag <= flit[HDR_TAG_LO +: 11];
-      desc.deadline <= deadline[class_id];
       desc.slot <= '0;
       desc_fifo <= fifo_select;
       desc_quadrant <= flit[HDR_VAULT_LO+2 +: 2];
+    end
+    if (accepted && header) begin
+      desc.deadline <= deadline[class_id];
+    end else if (write_end) begin
+      desc.deadline <= deadline[desc.class_id];
     end
   end
 
@@ -154,10 +171,13 @@ module ingress (
 
   // Count flits accepted but not yet written
 
-  // A flit may transfer in any cycle with ready high, and its kind is not known yet, so it counts against every FIFO
+  // A flit may transfer in any cycle with ready high, and its kind is not known yet, so it counts against every FIFO.
+  // A held write descriptor keeps its place in its FIFO from its header to its write.
   assign data_pending = {1'b0, link_ready} + {1'b0, accepted && !header};
-  assign desc0_pending = {1'b0, link_ready} + {1'b0, accepted && header && !fifo_select} + {1'b0, desc_write[0]};
-  assign desc1_pending = {1'b0, link_ready} + {1'b0, accepted && header && fifo_select} + {1'b0, desc_write[1]};
+  assign desc0_pending = {1'b0, link_ready} + {1'b0, (accepted && header && !fifo_select) || (desc_held && !desc_fifo)}
+                       + {1'b0, desc_write[0]};
+  assign desc1_pending = {1'b0, link_ready} + {1'b0, (accepted && header && fifo_select) || (desc_held && desc_fifo)}
+                       + {1'b0, desc_write[1]};
 
   assign room = 6'(data_used) + 6'(data_pending) < 6'(DATA_FIFO_DEPTH)
              && 5'(desc_used0) + 5'(desc0_pending) < 5'(DESC_FIFO_DEPTH)

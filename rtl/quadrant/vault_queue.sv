@@ -91,6 +91,8 @@ module vault_queue
   // Form the urgent limit of the next cycle one cycle early. This relies on now advancing by one
   // in every cycle, which holds from a few cycles after a core reset, before any request can arrive.
   // Urgent then equals slack < floor while no request waits more than 28,000 cycles past its stamping.
+  // The ingress stamps a write at its last data flit, so a pause inside a write packet is no part of
+  // that wait, and the queues bound the rest.
   logic [15:0] next_now;
   logic [15:0] urgent_limit_q;
 

@@ -80,7 +80,7 @@
       "+test=resets",
       "+test=link_reset",
       "+test=core_reset",
-      "+test=registers",
+      "+test=registers +then=late_data",
       "+test=bursts",
       "+test=f2",
       "+test=switch",

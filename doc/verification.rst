@@ -24,8 +24,8 @@ with ``--top-module javelin_tb``, and start the binary with one entry, for
 example ``+test=picks +seed=2 +period_ns=1.111``. The last line of a passing
 run is ``BENCH PASS``. A failing check prints ``BENCH FAIL``, the simulation
 time and the reason, and stops the run. Each phase prints one line as it ends.
-The twelve runs take about 11 s together on this machine, of which the paused
-write takes 4.6 s, and the sign-off bench check, compile included, about 90 s
+The twelve runs take about 16 s together on this machine, of which the
+registers run with the paused write takes 6.6 s, and the sign-off bench check, compile included, about 90 s
 with three jobs.
 
 ``+period_ns`` sets the period of ``cclk_a``. The other clocks run at their
@@ -44,7 +44,8 @@ released, and they stay on through every later reset. Their guard is the local
 synchronized reset, which starts at a random value in gate simulation, so
 without this they would judge state that no reset has cleared. A watchdog
 stops a run that has not finished after 12 us of simulated time (25 us for
-``test=order``, ``test=picks`` and ``test=shift``).
+``test=picks`` and ``test=shift``, 40 us for ``test=order`` and 120 us for
+``test=registers +then=late_data``).
 
 Runs
 ~~~~
@@ -76,14 +77,18 @@ Runs
        write and 40 reads of its address behind three writes of the other
        links, first on one lane that stays on its side of the band and then
        on each of its four lanes that cross it. Then 256 effective-deadline
-       cases (see below). Last, all links send reads and writes over eight
-       addresses at two vaults.
+       cases (see below), and the same 256 cases again with the read sent in
+       the link cycle of the rivals' last data flits, so that the rivals'
+       class 1 deadlines equal the inherited one. Last, all links send reads
+       and writes over eight addresses at two vaults.
      - The urgent read is not late (effective deadline). The write that
        blocks an urgent read issues within 48 cycles of the read. Every read
        after a write finds that write's data (design review R2). A link held
        by a same-address write holds at least 21 reads, or 23 on a lane that
        crosses the band, and every pick of the effective-deadline cases is
-       judged against the pick rule.
+       judged against the pick rule. Each of the 256 tied cases must decide
+       one pick between the inherited deadline and an equal one, which the
+       heir wins on age.
    * - ``test=picks``, ``test=picks +seed=2``
      - F1, throttle off, urgent floor 100, class budgets 8, 56, 3,000 and
        4,000 cycles. All four links load one vault at a time, in turn at
@@ -205,8 +210,9 @@ reads and writes that the model checked. The runs also print these lines:
        ``effective deadlines:``, after each quarter of the cases, the picks decided and
        how many of them involved an inherited deadline or a tie
      - 21 on every link, 23 on each of the 16 lanes across the band; 1,017
-       picks decided in the 256 cases, 255 of them with an inherited deadline
-       and 255 with a tie
+       picks decided in the first 256 cases, 255 of them with an inherited
+       deadline and none with a tie; every one of the 256 tied cases decided
+       with a tie
    * - ``test=picks``
      - ``row table:``, picks decided in the row table; ``picks:``, picks
        judged, and picks that the rule decided among two or more candidates
@@ -272,15 +278,18 @@ class 3 write sits in queue place 0 or 1. About 20 link cycles later it sends a
 class 1 read of *X*, and in the same link cycle each other link sends a class 1
 write, with a class 2 write five link cycles before or after it. The first
 retire takes the class 0 write, the read of *X* takes its place, and the older
-write inherits the read's deadline. At the second retire the class 3 write
-must win: no other deadline is earlier, three are equal, and it is older than
-those three.
+write inherits the read's deadline. The rivals' writes are stamped at their
+last data flits, four link cycles after the read, so the inherited deadline is
+the earliest and the class 3 write must win the second retire.
 
-The cases cover every vault, every link as heir, both queue places of the
-heir and both orders of the rivals, so each pair of queue entries from two
-links meets with an inherited deadline both earlier than and equal to the
-other entry's. The run prints how many picks the rule decided, how many of
-them involved an inherited deadline, and how many a tie.
+The 256 cases then run again with the read sent four link cycles later, in the
+link cycle of the rivals' last data flits. The three rival deadlines then equal
+the inherited one, and the class 3 write must win on age. The cases cover every
+vault, every link as heir, both queue places of the heir and both orders of the
+rivals, so each pair of queue entries from two links meets with an inherited
+deadline both earlier than and equal to the other entry's. The run prints how
+many picks the rule decided, how many of them involved an inherited deadline,
+and how many a tie.
 
 Row table
 ~~~~~~~~~
@@ -447,7 +456,7 @@ Mutant check
 
 The last sign-off mutant check caught 28 of the 30 mutants drawn over all
 modules and 19 of the 20 drawn in control logic, with one more in each draw
-proved equivalent. These survived:
+proved equivalent. These three survived:
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +478,33 @@ proved equivalent. These survived:
      - It changes only which vault gets a flit first among flits of equal
        rank. The specification leaves that order free, and streams stay
        gap-free and in order.
+
+Two more that survived an earlier draw are caught by the tied cases of
+``test=order``. Each was made by hand in its one instance, in a copy of the
+RTL, and ``test=order`` failed on the copy and passed on the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - how ``test=order`` catches it
+   * - the timestamp synchronizer of quadrant 3's ingress one stage short
+     - Link 3 stamps from a count about one core cycle later than the other
+       links. That still lies inside the stamp window, but in ``test=order``
+       every link runs on one clock and the model takes stamps of one link
+       cycle as equal (see `Pick order`_). In a tied case with link 3 as
+       heir, its inherited deadline is one cycle later than the rivals', a
+       rival wins the second retire, and the model fails the pick
+       (``vault 15 picked link 2 ..., but link 3 ... goes first``).
+   * - the equal-deadline flag between queue entries 2 and 7 of vault 10
+       (link 1 place 0, link 3 place 1) stuck at 0
+     - When link 3's write in place 0 inherits the deadline of its read in
+       place 1, the vault takes link 1's equal deadline as the earlier one,
+       while the other rivals still lose to link 3 on age. The deadline
+       order then has no earliest urgent entry, and the vault issues nothing
+       (``vault 10 issued nothing in pick ... although ... was a
+       candidate``).
 
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -187,7 +187,7 @@ module javelin_tb;
     if (test == "order") begin
       for (int n = 1; n < 4; n++) phase_link[n] = phase_link[0];
       model.shared_clock = 1;
-      watchdog_ns = 25000.0;
+      watchdog_ns = 40000.0;
     end
     if (test == "switch") begin
       model.sample_on_change = 1;
@@ -786,10 +786,11 @@ module javelin_tb;
   // Effective deadlines across links. One write from every link fills the vault's table of
   // outstanding writes, so each retiring write then lets one waiting write through by the pick
   // rule. The heir's write inherits the deadline of a later read of its address, and at the
-  // second retire it must beat every rival, some of which have exactly that deadline.
+  // second retire it must beat every rival. With tie set, the rivals' class 1 writes are stamped
+  // in the link cycle of the read, so the heir must win on age against equal deadlines.
   int inherit_count = 0;
 
-  task automatic inherit_case(input int vault, input int heir, input bit heir_second, input bit tie_first);
+  task automatic inherit_case(input int vault, input int heir, input bit heir_second, input bit tie_first, input bit tie);
     int column = inherit_count % 128;
     inherit_count++;
     wait_link(0, 1);
@@ -802,26 +803,32 @@ module javelin_tb;
     void'(push_request(heir, 1, 3, vault, 13, 31, column));
     if (!heir_second) void'(push_request(heir, 1, 0, vault, 14, 30, column));
 
-    // send the read behind the heir, with rivals in the same link cycle and five cycles away
+    // Send the read behind the heir, with rivals in the same link cycle and five cycles away. A
+    // write is stamped at its last data flit, so for a tie the read goes with the rivals' last flits.
     wait_link(0, 24);
     if (!tie_first) begin
       for (int n = 0; n < 4; n++) if (n != heir) void'(push_request(n, 1, 2, vault, 12, 20 + n, column));
     end
     wait_link(0, 5);
-    void'(push_request(heir, 0, 1, vault, 13, 31, column));
     for (int n = 0; n < 4; n++) if (n != heir) void'(push_request(n, 1, 1, vault, 11, 20 + n, column));
+    if (tie) wait_link(0, 4);
+    void'(push_request(heir, 0, 1, vault, 13, 31, column));
     if (tie_first) begin
-      wait_link(0, 5);
+      wait_link(0, tie ? 1 : 5);
       for (int n = 0; n < 4; n++) if (n != heir) void'(push_request(n, 1, 2, vault, 12, 20 + n, column));
     end
-    wait_link(0, tie_first ? 7 : 12);
+    wait_link(0, tie_first ? 7 : (tie ? 8 : 12));
   endtask
 
-  task automatic run_inherit_cases();
+  // Every case covers one vault, heir link and queue place of the heir, and one queue place of
+  // every rival. Run them all once with the heir's deadline earlier than the rivals' and once tied.
+  task automatic run_inherit_cases(input bit tie);
     int order [$] = {0, 5, 10, 15, 4, 9, 14, 3, 8, 13, 2, 7, 12, 1, 6, 11};
+    string what = tie ? "tied deadlines" : "effective deadlines";
     longint decided_start;
     longint inherited_start;
     longint tied_start;
+    longint inherited_tie_start;
     reg_write_value(16'h0024, 0);
     set_floor(100);
     set_budget(0, 8);
@@ -833,16 +840,25 @@ module javelin_tb;
     decided_start = model.decided_picks;
     inherited_start = model.inherited_picks;
     tied_start = model.tied_picks;
+    inherited_tie_start = model.inherited_tie_picks;
     for (int round = 0; round < 4; round++) begin
       for (int variant = 0; variant < 4; variant++) begin
-        foreach (order[i]) inherit_case(order[i], (round + i) % 4, variant[0], variant[1]);
+        foreach (order[i]) inherit_case(order[i], (round + i) % 4, variant[0], variant[1], tie);
       end
-      $display("effective deadlines: round %0d of 4 done, %0d picks decided, %0d with an inherited deadline, %0d with a tie",
-               round + 1, model.decided_picks - decided_start, model.inherited_picks - inherited_start,
-               model.tied_picks - tied_start);
+      $display("%s: round %0d of 4 done, %0d picks decided, %0d with an inherited deadline, %0d with a tie, %0d with an inherited deadline tied",
+               what, round + 1, model.decided_picks - decided_start, model.inherited_picks - inherited_start,
+               model.tied_picks - tied_start, model.inherited_tie_picks - inherited_tie_start);
     end
-    drain("effective deadlines", 4000);
+    drain(what, 4000);
     model.check_picks = 0;
+    if (tie) begin
+      longint decided = model.inherited_tie_picks - inherited_tie_start;
+      $display("tied deadlines: %0d of %0d cases decided a pick between an inherited deadline and an equal one", decided,
+               16 * order.size());
+      if (decided < 16 * order.size())
+        fail($sformatf("only %0d of the %0d tied cases decided a pick between an inherited deadline and an equal one", decided,
+                       16 * order.size()));
+    end
   endtask
 
   // A stalled link holds its queue (2), its lane (2), both head registers and the descriptor FIFOs
@@ -948,8 +964,9 @@ module javelin_tb;
       end
     end
 
-    // effective deadlines across links, judged at every vault
-    run_inherit_cases();
+    // effective deadlines across links, earlier and then tied, judged at every vault
+    run_inherit_cases(0);
+    run_inherit_cases(1);
 
     // random reads and writes over a few addresses, all links
     set_budget(0, 64);

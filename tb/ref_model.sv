@@ -143,6 +143,7 @@ module ref_model (
   longint decided_picks = 0;
   longint inherited_picks = 0;
   longint tied_picks = 0;
+  longint inherited_tie_picks = 0;
   int packet_count [4] = '{0, 0, 0, 0};
   int state_count [5] = '{0, 0, 0, 0, 0};
 
@@ -940,15 +941,20 @@ module ref_model (
     if (certain > 1 && legal == 1) begin
       bit inherited = 0;
       bit tied = 0;
+      bit inherited_tie = 0;
       decided_picks++;
       foreach (candidates[i]) begin
         view other = candidates[i];
         if (!other.certain || !other.urgent_must || !taken.urgent_must) continue;
         if (other.source != null && other.source != other.r) inherited = 1;
-        if (other != taken && deadline_order(other.source, taken.source) == 0) tied = 1;
+        if (other != taken && deadline_order(other.source, taken.source) == 0) begin
+          tied = 1;
+          if (taken.source != taken.r || other.source != other.r) inherited_tie = 1;
+        end
       end
       if (inherited) inherited_picks++;
       if (tied) tied_picks++;
+      if (inherited_tie) inherited_tie_picks++;
     end
   endfunction
 

@@ -77,11 +77,18 @@ set die_height_from_aspect [quadrant_height $high $core_area]
 set east_pins [llength [ports_matching {vault*}]]
 set die_height_from_pins [expr {$east_pins / ($::east_track_share * $tracks_per_um)}]
 
-set die_height [snap_up [expr {max($die_height_from_aspect, $die_height_from_pins)}] $row_height]
+set derived_height [snap_up [expr {max($die_height_from_aspect, $die_height_from_pins)}] $row_height]
+set derived_width [expr {[snap_up [expr {$core_area / ($derived_height - 2 * $::core_margin_y)}] $site_width] + 2 * $::core_margin_x}]
+
+# Keep the frozen outline, which RTL changes after the freeze must fit
+lassign $::frozen_outline die_width die_height
 set core_height [expr {$die_height - 2 * $::core_margin_y}]
 set rows [expr {round($core_height / $row_height)}]
-set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
-set die_width [expr {$core_width + 2 * $::core_margin_x}]
+set core_width [expr {$die_width - 2 * $::core_margin_x}]
+if {$core_width * $core_height < $core_area * 0.98} {
+  error [format "floorplan: the frozen outline's core of %.0f um2 is short of the %.0f um2 that the netlist asks for" \
+    [expr {$core_width * $core_height}] $core_area]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $::core_margin_x $::core_margin_y \
@@ -96,6 +103,8 @@ record_figure $outline_file [format "die width for 1.5:1     %.1f um" $high]
 record_figure $outline_file [format "height for a 1.5:1 die  %.2f um" $die_height_from_aspect]
 record_figure $outline_file [format "height for %d east pins %.2f um (%.0f%% of the M4 and M6 tracks)" \
   $east_pins $die_height_from_pins [expr {100 * $::east_track_share}]]
-record_figure $outline_file [format "die                     %.3f x %.3f um" $die_width $die_height]
+record_figure $outline_file [format "derived die             %.3f x %.3f um" $derived_width $derived_height]
+record_figure $outline_file [format "die (frozen)            %.3f x %.3f um" $die_width $die_height]
 record_figure $outline_file [format "core                    %.3f x %.3f um, %d rows" $core_width $core_height $rows]
-record_figure $outline_file [format "utilization target      %.1f%%" [expr {100 * $::core_utilization}]]
+record_figure $outline_file [format "utilization target      %.1f%%, %.1f%% in the frozen core" [expr {100 * $::core_utilization}] \
+  [expr {100 * ($logic_area + $tap_area) / ($core_width * $core_height)}]]

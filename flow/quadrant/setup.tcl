@@ -9,6 +9,9 @@ set ::core_margin_x 0.432
 set ::core_margin_y 0.54
 set ::east_track_share 0.40
 
+# Die frozen at RTL freeze, in um; the floorplan still derives and records its own
+set ::frozen_outline {329.616 66.690}
+
 # Band-facing ports at the east end, which reach the top through the corridors
 set ::east_end_ports {stream_* wflit_in_*}
 

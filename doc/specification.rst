@@ -781,7 +781,11 @@ are scan flops, and about 58 um2 of taps: 12,508 um2 at 58% asks for a core of
 
 This outline is final with the RTL freeze below. Placed, the quadrant fills
 58.2% of its core (run r10), and 61.8% once routed with its tree and repair
-buffers.
+buffers. From the freeze on, the floorplan keeps this outline and records the
+derived one beside it, and it stops if the frozen core is more than 2% short
+of what the netlist asks for. The RTL of commit df94477 derives a die of
+329.778 um, and the frozen core still holds its cells at the 58% target (run
+r26).
 
 RTL freeze
 ~~~~~~~~~~
@@ -814,6 +818,12 @@ RTL changes after the freeze:
   unlisted crossings and 272 listed constants that it could not see. The
   die's ports and the command format are unchanged; the bench (21 of 21),
   coverage and mutants pass on the changed RTL.
+- Commit df94477: the ingress stamps a write when its last data flit
+  transfers, not at its header. The reason is a bench case in which the host
+  held a write's data back for 29,100 core cycles: the write's deadline then
+  lay beyond the reach of the 16-bit compares, and the write waited behind
+  later deadlines for over 6,000 cycles after its data. The ports and the
+  rates are unchanged; the bench (21 of 21), coverage and mutants pass.
 
 Floorplan
 ~~~~~~~~~

@@ -442,6 +442,66 @@ tree and global-route parasitics. They are not sign-off figures.
      - 0 (19 congestion iterations)
      - not reached
      - as r14
+   * - r25
+     - quadrant
+     - df94477 (writes stamped at their last data flit); outline derived from the netlist
+     - GDS, views, whole sign-off (SIGNOFF FAIL on the die area goal alone); 2,551 s of detailed routing at 11 threads
+     - 76,156 synthesized
+     - die 329.778 x 66.690 um (0.162 um over the frozen width)
+     - flow before the ECO -7.4 (setup)
+     - not reported
+     - see r25v
+     - 0
+     - 0
+     - 21,580 (core)
+   * - r25v
+     - quadrant
+     - as r25; threshold ECO, 13 swaps
+     - GDS, views, whole sign-off: 26 passed, failed goals (die_area_um2 21,993 against 21,983)
+     - as r25
+     - as r25
+     - sign-off f1 SS +11.0
+     - not reported
+     - sign-off +2.2 ps (every mode and corner)
+     - as r25
+     - as r25; sign-off drc, lvs and routing pass
+     - as r25
+   * - r25
+     - javelin
+     - top RTL of bbfc18f on quadrant r25v; top flow as at commit 2754c12
+     - global route; detailed routing stopped in its fourth pass (40,143, 8,194 and 6,530 violations after three), when quadrant r25v missed its outline goal
+     - 325 hold buffers and 319 slew buffers at global route
+     - not measured
+     - after the tree -256.8, before the repair at global route -146.2, at its end +19.5 (flow)
+     - see the record
+     - +14.7 ps after repair (flow)
+     - 0
+     - not reached
+     - as r14
+   * - r26
+     - quadrant
+     - df94477; outline frozen at RTL freeze (3f8f297)
+     - GDS, views; 2,172 s of detailed routing at 14 threads, 31.2 GB
+     - 76,156 synthesized
+     - as r10 (outline frozen); 62.0% routed
+     - flow before the ECO +4.1 (setup)
+     - not reported
+     - see r26v
+     - 0
+     - 0
+     - 21,569 (core)
+   * - r26v
+     - quadrant
+     - as r26; threshold ECO, 3 swaps
+     - GDS, views, whole sign-off: SIGNOFF OPEN, 26 passed, open slack (hold)
+     - as r26
+     - as r26
+     - sign-off f1 SS +2.7
+     - not reported
+     - sign-off -2.1 ps at FF on 1 endpoint, every mode (listed)
+     - as r26
+     - as r26; sign-off drc, lvs and routing pass
+     - as r26
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
@@ -461,4 +521,5 @@ edge abstract, lighter trunk legs and flat timing" (runs r21e and r22) and
 "Run r23: the top on derated quadrant views, and flat timing before detailed
 routing" (run r23, and the flat step on runs r22 and r23) and "Run r23's
 closing ECO, and run r24: pin-access reserve in the band" (runs r23e and
-r24).
+r24) and "Runs r25 and r26: writes stamped at their last data flit" (runs r25,
+r25v and r26 of the quadrant, run r25 of the top).

@@ -22,16 +22,16 @@ quadrant,bench_read_accept_permille,1000
 quadrant,bench_read_latency_cycles,10
 quadrant,bench_vault_issue_permille,1000
 quadrant,bench_write_accept_permille,900
-quadrant,cell_area_um2,13280.3
+quadrant,cell_area_um2,13321.6
 quadrant,core_area_um2,21569.4
 quadrant,die_area_um2,21982.1
 quadrant,excepted_endpoints,2417
 quadrant,exceptions,55
-quadrant,hold_slack_ns,0.002592
+quadrant,hold_slack_ns,-0.002145
 quadrant,max_delays_ns,0.5
 quadrant,period_ns,1.1111
-quadrant,power_mw,16.9975
-quadrant,setup_slack_ns,0.009893
-quadrant,synth_cells,75975
-quadrant,timed_endpoints,111534
-quadrant,wire_length_um,629257
+quadrant,power_mw,16.9777
+quadrant,setup_slack_ns,0.002709
+quadrant,synth_cells,76156
+quadrant,timed_endpoints,111468
+quadrant,wire_length_um,633419

@@ -232,7 +232,9 @@ such paths and was not run in this round.
      - 13.2 ps
 
 The mutant check of the quadrant's own draw caught 28 of 30 and 20 of 20 in
-control; line and branch coverage are 100%.
+control; line and branch coverage are 100%. The scan shift simulation
+(``tests/scan_shift/run.sh quadrant``) shifted both chains of r26v, 11,451
+and 5,953 flops, in 66 s and passed.
 
 What was not run
 ----------------

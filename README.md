@@ -30,7 +30,7 @@ derated quadrant views, and flat timing before detailed routing" in `runs/`.
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit d912274 |
 | clock switch on the top netlist, steady pulse | 555.6 ps | listed miss after three attempts: routed, **554.2 ps** SS and **544.4 ps** FF (run r21), switches within 5.37 cycles of CCLK_B; 554.3 and 544.1 ps routed (run r20, commit bf473ad); 550.8 and 548.7 ps at global route (run r16); 546.9 and 541.4 ps (run r15g, global route); 541.0 and 537.0 ps routed (run r14) | `tests/clock_switch/netlist.sh`, runs r21, r20, r16, r15g and r14 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
-| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r15v); top, every chain (run r21) | `tests/scan_shift/run.sh`, runs r15v and r21 |
+| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r26v, 66 s); top, every chain (run r21) | `tests/scan_shift/run.sh`, runs r26v and r21 |
 | four-state reset | no unknown control output | pass on RTL and both synthesized netlists | `tests/four_state/run.sh`, run r10 quadrant and r13 top netlists |
 | quadrant size | 78,000 logic cells | 70,305 | quadrant sign-off, run r26v |
 | top size | 51,000 logic cells | 50,930 | `signoff run --only size`, run r7 netlist (same RTL and synthesis as r13) |

@@ -89,6 +89,13 @@ quadrant-final: quadrant-route
 # flow/lib/eco_vt.tcl finds the swaps and flow/lib/eco_vt_apply.tcl applies
 # them to the routed database in a session without the router. The SLVT
 # library is listed for both and for every later step of that variant.
+# Routed run r26 missed hold at FF by 2.1 ps on one scan input, driven
+# straight from an LVT flop, after detailed routing had taken the path under
+# the 10 ps margin of the hold repair at global route. The same session
+# therefore also gives a cell on each path under the hold margin its slower
+# twin, where setup allows. The margin keeps the 4 to 6 ps by which hold
+# inside a block reads worse in the top's flat timing than alone.
+QUADRANT_ECO_HOLD_MARGIN = 6
 QUADRANT_ECO_VARIANT = $(FLOW_VARIANT)v
 QUADRANT_ECO_RESULTS = $(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_ECO_VARIANT)
 QUADRANT_ECO_VT = ASAP7_USE_VT="LVT RVT SLVT"
@@ -99,7 +106,7 @@ quadrant-eco: quadrant-final
 	  $(call flow_results,quadrant)/scan_chains.txt $(QUADRANT_ECO_RESULTS)/
 	@$(call flow_timed,$(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) $(QUADRANT_ECO_VT) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt ECO_SOURCE=$(call flow_results,quadrant) \
-	  ECO_SDC=$(CURDIR)/constraints/quadrant_f1.sdc ECO_SETUP_MARGIN=10 \
+	  ECO_SDC=$(CURDIR)/constraints/quadrant_f1.sdc ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=$(QUADRANT_ECO_HOLD_MARGIN) \
 	  ECO_EXTRA_LEFS=$(QUADRANT_ECO_SLVT_LEF)),$@)
 	@$(call flow_orfs,quadrant,$(QUADRANT_SDC),run FLOW_VARIANT=$(QUADRANT_ECO_VARIANT) $(QUADRANT_ECO_VT) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply ECO_SOURCE=$(call flow_results,quadrant) \

@@ -58,6 +58,10 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stitch.tcl
+# Cells that global placement and its repair leave inside the keep-out are
+# moved to its edge before legalisation (run r26: 453 cells, one of which the
+# legaliser could not place from where it lay)
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/pre_dpl.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
 
 # Clock: the trunk is the project's own (flow/javelin/clock_trunk.tcl), and

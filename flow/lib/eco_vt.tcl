@@ -4,8 +4,9 @@
 # ASAP7's LVT, RVT and SLVT twins of a cell share their outline and every pin
 # and metal shape (their LEFs differ only in the implant layer), so swapping
 # one for another keeps every wire valid: the database needs no routing, only
-# a new fill, extraction and GDS. This session repairs setup and slew in one
-# mode against the routed parasitics, with threshold swaps alone, checks that
+# a new fill, extraction and GDS. This session repairs setup, slew and hold
+# in one mode against the routed parasitics, with threshold swaps alone (a
+# faster twin for setup and slew, a slower one for hold), checks that
 # nothing but the master of existing cells changed, and writes the swaps to
 # eco_vt_swaps.txt. It writes no database: the resizer's swaps go through the
 # global router's incremental mode, and a database written from it (run r10v)
@@ -124,6 +125,110 @@ for {set round 1} {$round <= 5} {incr round} {
   if {$swapped == 0} {
     break
   }
+}
+
+# Hold: on each path under the hold margin, a cell of the data path takes its
+# slower twin (SLVT to LVT to RVT), the cell nearest the endpoint first. A
+# swap stands only if the endpoint's hold slack rose, every pin of the cell
+# still meets the setup margin (or its own setup slack from before, if that
+# was already under it) and its inputs the hold margin (likewise); else the
+# cell takes its old master back. Cells
+# that drive a clock are left alone. Hold slack is read from the fast
+# corner's parasitics loaded above, in the mode of ECO_SDC.
+proc pin_slack {pin side} {
+  set value [get_property $pin slack_$side]
+  if {![string is double -strict $value]} {
+    return 1e30
+  }
+  return $value
+}
+proc cell_setup_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set worst [expr {min($worst, [pin_slack $pin max])}]
+  }
+  return $worst
+}
+# A slower flop also has other hold and setup times at its own inputs
+proc cell_input_hold_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set worst [expr {min($worst, [pin_slack $pin min])}]
+  }
+  return $worst
+}
+proc endpoint_hold_slack {pin} {
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {$ends == {}} {
+    error "eco: no hold path to [get_full_name $pin]"
+  }
+  return [list [get_property [lindex $ends 0] slack] [lindex $ends 0]]
+}
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_order {SL L R}
+set hold_endpoints {}
+foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+  lappend hold_endpoints [get_full_name [get_property $end endpoint]]
+}
+puts "eco: [llength $hold_endpoints] endpoints under the hold margin of $hold_margin ps"
+set hold_swaps 0
+set hold_left {}
+foreach endpoint_name $hold_endpoints {
+  set endpoint [get_pins $endpoint_name]
+  lassign [endpoint_hold_slack $endpoint] slack end
+  set points [get_property $end points]
+  for {set index [expr {[llength $points] - 1}]} {$index >= 0 && $slack < $hold_margin} {incr index -1} {
+    set pin [get_property [lindex $points $index] pin]
+    if {[get_property $pin direction] != "output" || [get_property $pin is_port]
+        || [get_property $pin clocks] != ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set master_name [[$inst getMaster] getName]
+    # one step slower at a time, while the cell has one
+    while {$slack < $hold_margin && [regexp {_(R|L|SL)$} $master_name -> vt]} {
+      set index_vt [lsearch $hold_order $vt]
+      if {$index_vt + 1 >= [llength $hold_order]} {
+        break
+      }
+      set twin [vt_twin $master_name [lindex $hold_order [expr {$index_vt + 1}]]]
+      if {$twin == ""} {
+        break
+      }
+      set setup_before [cell_setup_slack $cell]
+      set hold_before [cell_input_hold_slack $cell]
+      set old_master [$inst getMaster]
+      $inst swapMaster $twin
+      lassign [endpoint_hold_slack $endpoint] new_slack end
+      set setup_after [cell_setup_slack $cell]
+      set hold_after [cell_input_hold_slack $cell]
+      if {$new_slack > $slack && $setup_after >= min($setup_before, $::env(ECO_SETUP_MARGIN))
+          && $hold_after >= min($hold_before, $hold_margin)} {
+        puts [format "eco: hold at %s: %s %s -> %s, hold %.1f -> %.1f ps, setup at the cell %.1f -> %.1f ps" \
+          $endpoint_name [$inst getName] $master_name [$twin getName] $slack $new_slack $setup_before $setup_after]
+        set slack $new_slack
+        set master_name [$twin getName]
+        incr hold_swaps
+      } else {
+        $inst swapMaster $old_master
+        puts [format "eco: hold at %s: %s to %s not kept (hold %.1f -> %.1f ps, setup at the cell %.1f -> %.1f ps, hold at its inputs %.1f -> %.1f ps)" \
+          $endpoint_name [$inst getName] [$twin getName] $slack $new_slack $setup_before $setup_after $hold_before $hold_after]
+        break
+      }
+    }
+    # the path may have changed with the swap
+    lassign [endpoint_hold_slack $endpoint] slack end
+    set points [get_property $end points]
+    set index [expr {min($index, [llength $points])}]
+  }
+  if {$slack < $hold_margin} {
+    lappend hold_left [format "%s %.1f" $endpoint_name $slack]
+  }
+}
+puts "eco: $hold_swaps hold swaps; [llength $hold_left] endpoints still under the hold margin"
+foreach line $hold_left {
+  puts "eco: hold left: $line"
 }
 
 global_route -end_incremental

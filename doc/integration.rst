@@ -14,10 +14,9 @@ ports and registers as the links and vault controllers see them are in the
 Javelin-ARB interface, and the design behind them is in the Javelin-ARB
 specification.
 
-Neither level is signed off. The quadrant on the current RTL (run r26v,
-writes stamped at their last data flit) is at SIGNOFF OPEN, with one hold
-miss of 2.1 ps listed; run r15v, on the RTL before that change, was at
-SIGNOFF PASS. The views below come from the hand-off of top run r20, on the
+The top is not signed off. The quadrant on the current RTL (run r26w,
+writes stamped at their last data flit, with its hold ECO) is at SIGNOFF
+PASS. The views below come from the hand-off of top run r20, on the
 project's own clock trunk and on quadrant r15v, which failed sign-off with 21
 checks passed. Its misses are listed in the
 README and under "What is not checked or rests on estimates" below. Every measured figure on this page names the run
@@ -398,8 +397,9 @@ Each ``lclk<n>`` passes a port buffer to its quadrant's ``lclk`` pin, where
 the quadrant's mux and the root of its link clock tree stand. The flit
 capture and ``link_ready`` registers are sinks of the same tree as the rest of
 the link logic. With them, the LCLK insertion is 230.8 ps with a skew of
-33.6 ps inside the quadrant (run r26v, limit 350 ps and 80 ps), and the
-port-register skew at SS is 13.2 ps over 260 registers (limit 50 ps). From the die's pin the insertion was 230.4 ps
+33.6 ps inside the quadrant (runs r26v and r26w, limit 350 ps and 80 ps),
+and the port-register skew at SS is 13.2 ps over 260 registers (runs r26v and r26w,
+limit 50 ps). From the die's pin the insertion was 230.4 ps
 with a skew of 36.0 ps (run r14 on quadrant r10v, capture registers left
 out). The link ports are timed
 against ``lclk<n>`` at the pin, so you need no link clock insertion to meet

@@ -502,6 +502,18 @@ tree and global-route parasitics. They are not sign-off figures.
      - as r26
      - as r26; sign-off drc, lvs and routing pass
      - as r26
+   * - r26w
+     - quadrant
+     - as r26; threshold ECO with hold swaps (commit 4c3552f), 16 swaps
+     - GDS, views, whole sign-off: SIGNOFF PASS, 27 passed (89 min at 3 jobs)
+     - as r26
+     - as r26
+     - sign-off f1 SS +2.7
+     - not reported
+     - sign-off +2.0 ps at FF (shift), +6.2 ps (f1, f2)
+     - as r26
+     - as r26; sign-off drc, lvs and routing pass
+     - as r26
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
@@ -522,4 +534,6 @@ edge abstract, lighter trunk legs and flat timing" (runs r21e and r22) and
 routing" (run r23, and the flat step on runs r22 and r23) and "Run r23's
 closing ECO, and run r24: pin-access reserve in the band" (runs r23e and
 r24) and "Runs r25 and r26: writes stamped at their last data flit" (runs r25,
-r25v and r26 of the quadrant, run r25 of the top).
+r25v and r26 of the quadrant, run r25 of the top) and "Quadrant r26w signed
+off; the top's quadrant legs at global route" (run r26w of the quadrant, run
+r26 of the top and experiment r26g).

@@ -27,10 +27,10 @@ quadrant,core_area_um2,21569.4
 quadrant,die_area_um2,21982.1
 quadrant,excepted_endpoints,2417
 quadrant,exceptions,55
-quadrant,hold_slack_ns,-0.002145
+quadrant,hold_slack_ns,0.002017
 quadrant,max_delays_ns,0.5
 quadrant,period_ns,1.1111
-quadrant,power_mw,16.9777
+quadrant,power_mw,16.9774
 quadrant,setup_slack_ns,0.002709
 quadrant,synth_cells,76156
 quadrant,timed_endpoints,111468

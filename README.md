@@ -18,35 +18,35 @@ derated quadrant views, and flat timing before detailed routing" in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| read acceptance, sustained | 1000 permille | 1000 | quadrant sign-off bench, run r26v (RTL of df94477) |
+| read acceptance, sustained | 1000 permille | 1000 | quadrant sign-off bench, run r26w (RTL of df94477) |
 | write acceptance, sustained | 800 permille | 900 | same |
 | vault issue, hot vault | 1000 permille | 1000 | same |
 | uncontended read latency, F1 | 16 core cycles | 10 (one more across the band, for the relays) | same |
-| bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant), with the paused write packet | `signoff run --only bench`, commit 7d85d52; quadrant sign-off, run r26v |
-| line and branch coverage | 90% | 100% and 100% (top, commit 7d85d52; quadrant, run r26v) | `signoff run --only coverage`; quadrant sign-off, run r26v; in CI (`make ci`) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95% (28 of 30, 19 of 20, commit 7d85d52); quadrant 93% and 100% (run r26v) | `signoff run --only mutants`; quadrant sign-off, run r26v; in CI |
+| bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant), with the paused write packet | `signoff run --only bench`, commit 7d85d52; quadrant sign-off, run r26w |
+| line and branch coverage | 90% | 100% and 100% (top, commit 7d85d52; quadrant, run r26w) | `signoff run --only coverage`; quadrant sign-off, run r26w; in CI (`make ci`) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95% (28 of 30, 19 of 20, commit 7d85d52); quadrant 93% and 100% (run r26w) | `signoff run --only mutants`; quadrant sign-off, run r26w; in CI |
 | bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r10v and r14 |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit d912274 |
 | clock switch on the top netlist, steady pulse | 555.6 ps | listed miss after three attempts: routed, **554.2 ps** SS and **544.4 ps** FF (run r21), switches within 5.37 cycles of CCLK_B; 554.3 and 544.1 ps routed (run r20, commit bf473ad); 550.8 and 548.7 ps at global route (run r16); 546.9 and 541.4 ps (run r15g, global route); 541.0 and 537.0 ps routed (run r14) | `tests/clock_switch/netlist.sh`, runs r21, r20, r16, r15g and r14 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
-| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r26v, 66 s); top, every chain (run r21) | `tests/scan_shift/run.sh`, runs r26v and r21 |
+| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r26w, 69 s); top, every chain (run r21) | `tests/scan_shift/run.sh`, runs r26w and r21 |
 | four-state reset | no unknown control output | pass on RTL and both synthesized netlists | `tests/four_state/run.sh`, run r10 quadrant and r13 top netlists |
-| quadrant size | 78,000 logic cells | 70,305 | quadrant sign-off, run r26v |
+| quadrant size | 78,000 logic cells | 70,305 | quadrant sign-off, run r26w |
 | top size | 51,000 logic cells | 50,930 | `signoff run --only size`, run r7 netlist (same RTL and synthesis as r13) |
-| quadrant utilization | 58% | 62.0% routed (run r26v, sign-off); 58.0% target in the frozen core (run r26 floorplan); 58.2% placed (run r10) | quadrant sign-off; floorplan; `scripts/targets/layout_targets.tcl` (run r10) |
+| quadrant utilization | 58% | 62.0% routed (run r26w, sign-off); 58.0% target in the frozen core (run r26 floorplan); 58.2% placed (run r10) | quadrant sign-off; floorplan; `scripts/targets/layout_targets.tcl` (run r10) |
 | channels between quadrants | 12 um | 8.19 um | floorplan of run r10 |
 | SLVT share | 35% | quadrant 0 of 81,376 cells (run r15v); top 2.0% (1,523 of 74,797, run r21); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r15v and r21 |
-| quadrant setup and hold, f1, f2, shift | met | setup +2.7 ps; hold **-2.1 ps** at FF on 1 endpoint (listed); run r15v on the RTL before the change: +9.9 and +2.6 ps | quadrant sign-off, runs r26v and r15v |
-| quadrant slew | 320 ps | met, worst 309.5 ps | quadrant sign-off (electrical), run r26v |
+| quadrant setup and hold, f1, f2, shift | met | met: setup +2.7 ps (f1 SS), hold +2.0 ps (shift FF), +6.2 ps (f1 and f2 FF); run r26v before its hold swaps: hold -2.1 ps on 1 endpoint | quadrant sign-off, runs r26w and r26v |
+| quadrant slew | 320 ps | met, worst 309.3 ps | quadrant sign-off (electrical), run r26w |
 | top setup and hold | met | on the derated quadrant views: setup **-23.2 ps** f1 SS (6 of 30,822 endpoints, quadrant 0's `desc_out_valid[3]` into a crossbar lane), hold met in every mode and corner (worst +5.0 ps), f2 and shift met (run r23, before its closing ECO); run r21 on the old views: -8.3 ps on 3; run r14: -287.0 ps setup, -28.3 ps hold | top sign-off, runs r23, r21 and r14 |
 | flat timing across the hierarchy | met | run r23 with r15x, before its closing ECO (setup at SS and hold at FF run; hold at SS and TT not run): setup **-35.4 ps** f1 SS (10 endpoints, crossbar lanes), hold at FF met in f1 (+4.5 ps) and f2 (+4.1 ps), **-18.3 ps** in shift (3: `link0_ready` and two bank-closed inputs); a flat sizing what-if reaches -7.4 ps on 4 with 41 swaps; run r21 on views without the derate: -67.4 ps on 338 and -19.9 ps on 57 | `make javelin-flat-lists` (`scripts/targets/flat_timing.tcl`, `flow/javelin/flat_sizing.tcl`), runs r23 and r21 |
 | top slew | 320 ps | **467.6 ps** at 39 pins (SS), 8 at TT and FF (run r23, before its closing ECO); 423.5 ps at 28 pins (run r21); 673.6 ps at 159 pins (run r14) | top sign-off, runs r23, r21 and r14 |
-| quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 282.3 ps, 65.3 ps | `scripts/targets/clock_targets.tcl`, run r26v routed |
+| quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 282.3 ps, 65.3 ps | `scripts/targets/clock_targets.tcl`, run r26w routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 230.8 ps, 33.6 ps, the link capture registers included | same |
 | CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | routed: 559.3 ps from cclk_a, 552.4 ps from cclk_b, skew 90.2 ps (run r23 with r15x); 551.7, 553.6 and 88.4 ps (run r21); 557.4, 559.0 and 99.0 ps (run r20); 826.2 ps and 264.4 ps (run r14) | `scripts/targets/clock_targets.tcl`, runs r23, r21, r20 and r14 |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26v); top 1.65% VDD, 1.97% VSS (run r23; 1.55% and 2.11% in run r21); sum 1.94% and 2.28%, added by hand (`ir_sum.py` ran on runs r15v and r23, 1.94% and 2.29%, and not on this pair, since run r23's report is not on this machine); each SRAM at 7.98 mW as the locked limits count it; run r14 had 2.815% and a sum of 3.150% | sign-off ir, `scripts/targets/ir_sum.py`, runs r26v, r15v and r23 |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF OPEN**, 26 passed, one hold miss listed (run r26v; run r15v on the RTL before the change: SIGNOFF PASS, 27 passed); top **SIGNOFF FAIL**, 25 passed, failed routing (5 faults), LVS (1 short) and DRC (only a stale pending row, since removed), open (listed) slack and electrical (run r23, before its closing ECO); run r21: 22 passed | runs r26v, r15v, r23 and r21 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26w); top 1.65% VDD, 1.97% VSS (run r23; 1.55% and 2.11% in run r21); sum 1.94% and 2.28%, added by hand (`ir_sum.py` ran on runs r15v and r23, 1.94% and 2.29%, and not on this pair, since run r23's report is not on this machine); each SRAM at 7.98 mW as the locked limits count it; run r14 had 2.815% and a sum of 3.150% | sign-off ir, `scripts/targets/ir_sum.py`, runs r26w, r15v and r23 |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r26w); top **SIGNOFF FAIL**, 25 passed, failed routing (5 faults), LVS (1 short) and DRC (only a stale pending row, since removed), open (listed) slack and electrical (run r23, before its closing ECO); run r21: 22 passed | runs r26w, r23 and r21 |
 
 ## Status
 
@@ -65,18 +65,17 @@ their last data flit", "Run r23: the top on derated quadrant views, and flat
 timing before detailed routing" and "Run r23's closing ECO, and run r24:
 pin-access reserve in the band" in `runs/` have the detail):
 
-- The quadrant on the changed RTL (run r26 on the frozen outline,
-  threshold ECO r26v) is routed to GDS and has had a whole `signoff run` in
-  `f1`, `f2` and `shift`: **SIGNOFF OPEN**, 26 checks passed, with one hold
-  miss listed in `signoff/pending`: -2.1 ps at FF on 1 of 35,796 endpoints,
-  a scan input in vault 0's scheduler, in every mode. Setup is +2.7 ps at
-  f1/SS. The routed hold ECO (`make quadrant-eco-hold`) was not run on it.
-  The link capture registers are now judged with the rest of the LCLK tree
-  and meet every limit (LCLK insertion 230.8 ps, skew 33.6 ps, port-register
-  skew 13.2 ps). Run r15v, on the RTL before the change, was at SIGNOFF
-  PASS. Run r25v, the same RTL on an outline that its floorplan derived
-  0.162 um wider, failed only the locked die-area goal (21,993 against
-  21,983 um2).
+- The quadrant on the changed RTL is signed off: run r26 on the frozen
+  outline, with its threshold ECO as variant r26w, is at **SIGNOFF PASS**
+  with 27 checks passed in `f1`, `f2` and `shift`. Setup is +2.7 ps at
+  f1/SS and hold +2.0 ps at FF. Its threshold ECO now also mends hold by
+  slower twins (commit 4c3552f). It made 13 such swaps, which mended run
+  r26v's one miss of 2.1 ps on a scan input. The link capture registers
+  are judged with the rest of the LCLK tree and meet every limit (LCLK
+  insertion 230.8 ps, skew 33.6 ps, port-register skew 13.2 ps). Run r25v,
+  the same RTL on an outline that its floorplan derived 0.162 um wider,
+  failed only the locked die-area goal (21,993 against 21,983 um2), and the
+  floorplan now keeps the frozen outline (commit 3f8f297).
 - The top has not yet been laid out on the changed quadrant. Run r25 of the
   top, on quadrant r25v, reached global route with no overflow and +19.5 ps
   setup and +14.7 ps hold on the flow's view, and was stopped in its fourth
@@ -156,8 +155,8 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 | `make model` | the two protocol models (outside CI) |
 | `make quadrant-place`, `make javelin-place` | the flow of one level through detailed placement |
 | `make quadrant-final`, `make javelin-final` | the flow of one level through routing to the final database, GDS and parasitics |
-| `make quadrant-eco` | the quadrant's closing ECO on its routed database by threshold swaps, then its final database, GDS and parasitics |
-| `make quadrant-eco-hold` | a routed ECO for the quadrant's hold misses (outside `make signoff`; over 20 GB; not run on run r26v, whose one hold miss it would mend) |
+| `make quadrant-eco` | the quadrant's closing ECO on its routed database by threshold swaps (faster twins for setup and slew, slower ones for hold), then its final database, GDS and parasitics |
+| `make quadrant-eco-hold` | a routed ECO for the quadrant's hold misses that thresholds can't mend (outside `make signoff`; over 20 GB; not needed by run r26w) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on the quadrant and on the routed top, flat timing's lists (`make javelin-flat-lists`), the top's closing ECO (`make javelin-eco`), `signoff run` on the ECO's top, the hand-off views and the project's own scripts (hours; not yet rehearsed) |
 | `make javelin-grt-flat JAVELIN_GRT_FLAT=1` | flat timing's fixes on the top's global route, before detailed routing (`flow/javelin/grt_flat.tcl`): the global route's netlist and parasitics timed flat with the quadrant's, the swaps of `flow/javelin/flat_sizing.tcl` and buffers ahead of flat hold misses applied in a session of their own, and the global route made again; `make javelin-route` runs it first. Off by default until a routed run shows whether its global route's hold figures hold (run r23) |
 | `make javelin-eco` | the top's closing ECO on its routed database, from a sign-off folder (`JAVELIN_ECO_SIGNOFF`), with flat timing's swaps and hold pins where given; `ECO_DRY_RUN=1` on the ORFS run writes the edits without routing |

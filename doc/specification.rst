@@ -669,11 +669,23 @@ delay, then inverter pairs ahead of the
 quadrant branch, or buffers ahead of the band's feed, centre the quadrants'
 registers (each pin's arrival plus the view's latest insertion, less the
 quadrant's own skew of 50 ps) on the band's (their 2nd to 98th percentile).
-Every trunk net is routed with a rule of double spacing, and of double width
-on M6 and M7, on M4 to M7 like every clock net (double width on M2 to M5
+Every trunk net is routed with a rule of double spacing, and of three times
+the width on M7, on M4 to M7 like every clock net (double width on M2 to M5
 broke the kit's rectangle-only rule at vias in run r15g's routing; default
-width on M7 slowed the legs over the quadrants in run r17). The
-script is ``flow/javelin/clock_trunk.tcl``.
+width on M7 slowed the legs over the quadrants in run r17; double width on
+M6 and M7 broke the deck's width rules in run r20).
+
+Those steps estimate every clock wire as default-width M5, and the quadrant
+legs, 100 um and more of wide M7 without a repeater, route much faster than
+that: on run r26's global route the quadrants' registers came about 80 ps
+ahead of the band's, and quadrants 2 and 3's pins 40 ps after those of 0
+and 1. The branch is therefore balanced again on the global route, before
+any repair there, at the slow corner: each round puts an inverter pair at
+the branch's root ahead of the pin stage of each quadrant whose pin is more
+than 12 ps before the latest, and the quadrants' registers are then
+centred on the band's again as after the tree, each insertion routed
+incrementally before the next measurement. The script is
+``flow/javelin/clock_trunk.tcl``.
 
 Clock budget
 ~~~~~~~~~~~~

@@ -123,3 +123,78 @@ there and legalised them all. A hook before legalisation
 hard blockage to the nearest place outside it within the core, and prints
 each move. On run r26's placement it moved 483 cells, and legalisation
 passed.
+
+Top run r26: the quadrant legs at global route
+----------------------------------------------
+
+Run r26's clock tree step balanced the trunk as before: the quadrant pins at
+332 to 349 ps at SS and the quadrants' registers centred on the band's to
+-6.9 ps, on placement estimates. Its global route then needed 5,139 s, most
+of it in the hold repair: 2,098 endpoints under the 15 ps hold margin at FF,
+worst -37.0 ps, TNS -15.1 ns, after a setup repair that left -5.8 ps. The
+repair inserted 44 buffers and stopped (RSZ-0064) at setup -6.9 ps and hold
+-12.7 ps. Nearly every endpoint was a band register that a quadrant feeds:
+495 write buffer data registers, 196 stream queue entries, about 300
+crossbar lane and relay registers.
+
+The worst path shows the cause. At FF, quadrant 1's cclk pin was reached at
+164.9 ps and the band's capture register at 436.8 ps; on run r25's global
+route the same pin was reached at 212.0 ps, the whole difference in the leg
+from the branch's root to the pin stage (37.0 ps against 87.9 ps). At SS the
+pin came at 231.9 ps, where the tree step had estimated 331.9 ps. The tree
+step estimates every clock wire as default-width M5, while the quadrant legs
+run 100 um and more without a repeater, three times the width on M7, and how
+fast they come depends on the layers that the global router gives them.
+Run r26's quadrants were therefore clocked about 80 ps before the band at
+both corners, which the hold and setup repairs cannot mend within the
+other's margin.
+
+Run r26 was left to route to the end, so that the top on the changed
+quadrant has a routed database and a sign-off (below), and the branch was
+balanced again on the global route in an experiment of its own.
+
+Experiment r26g: the branch balanced again on the global route
+--------------------------------------------------------------
+
+``trunk_rebalance_routed`` (``flow/javelin/clock_trunk.tcl``), run by the
+global route's hook before any repair, measures the pins and registers on
+the global route's parasitics at SS. First the legs: each round, an inverter
+pair at the branch's root ahead of the pin stage of each quadrant whose pin
+is more than 12 ps before the latest. Then the centring, with inverter pairs
+ahead of the branch or buffers ahead of the band's feed. Each insertion is
+routed incrementally before the next measurement. Experiment r26g ran the
+global route step from run r26's clock tree database at 3 threads, beside
+run r26's detailed routing:
+
+.. code-block:: text
+
+   trunk: global route, legs round 0, quadrant pins 289.4 285.1 325.7 330.4 ps
+   trunk: global route, legs round 1, quadrant pins 305.2 297.6 267.4 272.1 ps
+   trunk: global route, legs round 2, quadrant pins 297.9 290.6 281.9 295.2 ps
+   trunk: global route, round 0, quadrant registers' centre -59.7 ps from the band's
+   trunk: global route, round 1, quadrant registers' centre -25.8 ps from the band's
+   trunk: global route, round 2, quadrant registers' centre -10.7 ps from the band's
+   trunk: band 582.6 to 635.7 ps (2% to 98%, all 555.6 to 639.7), quadrant pins
+          345.3 338.0 344.1 342.6, quadrant registers 569.8 to 627.2 ps
+
+A pair on one leg also speeds the others, since the root then drives fewer
+legs: quadrants 2 and 3's pins came 60 ps earlier once 0 and 1 had theirs.
+The pins end within 7.3 ps of each other, against 45.3 ps before.
+
+Three attempts failed on the way, each read and mended before the next:
+
+- delay buffers beside the pin stages, in the channels, left the incremental
+  route congested (GRT-0116);
+- two delay buffers at the root, the second driving the leg, moved the pin
+  by about 130 ps for the 40 ps asked;
+- the repair after the new cells stopped with EST-0104 (inconsistent
+  parasitics state). A scratch session on run r26's global route showed that
+  cells added through the database in the router's incremental mode leave
+  the estimator in that state for ``repair_design``, whatever rule their
+  nets carry, and that estimating placement parasitics once before those of
+  the global route clears it; ``trunk_measure`` now does so.
+
+With the branch balanced, the repairs at global route started from setup
+-131.3 ps on 365 endpoints (run r26: -136.6 ps on 522), which the setup
+repair took to -0.5 ps, and from 1,419 endpoints under the hold margin,
+worst -19.2 ps, TNS -1.9 ns (run r26: 2,098, -37.0 ps and -15.1 ns).

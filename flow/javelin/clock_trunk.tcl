@@ -736,8 +736,15 @@ proc trunk_quadrant_range {} {
 # Print the band by tap and the quadrants; returns {band_lo band_hi q_lo q_hi taps},
 # with the band's bounds at its 2nd and 98th percentiles and taps a dict of
 # each tap's median
-proc trunk_measure {} {
-  estimate_parasitics -placement
+proc trunk_measure {{parasitics placement}} {
+  # After cells were added in the global router's incremental mode, the
+  # estimator's state read as inconsistent to the next repair (EST-0104 in
+  # repair_design, experiment r26g) unless placement parasitics were
+  # estimated once before those of the global route
+  if {$parasitics == "global_routing"} {
+    estimate_parasitics -placement
+  }
+  estimate_parasitics -$parasitics
   sta::worst_slack_cmd max
   set found [trunk_band_arrivals]
   set all {}
@@ -837,6 +844,105 @@ proc trunk_balance {tolerance rounds} {
   lassign [trunk_measure] band_lo band_hi q_lo q_hi medians
   set offset [expr {($q_lo + $q_hi) / 2 - ($band_lo + $band_hi) / 2}]
   puts [format "trunk: after %d rounds the quadrant registers' centre is %+.1f ps from the band's" $rounds $offset]
+  return $offset
+}
+
+# After global routing: centre the quadrants' registers on the band's again,
+# on the global route's parasitics. The balance after the tree estimates
+# every clock wire as default-width M5 (set_wire_rc -clock -layer M5), but
+# the quadrant legs run from the branch's root to the pins, 100 um and more
+# without a repeater, three times the width on M7 (trunk_rules), and are far
+# faster routed: on run r26's global route quadrant 1's pin came at 231.9 ps
+# at SS against the 331.9 ps estimated after the tree (run r25: 276.2), the
+# quadrants' registers ran about 80 ps ahead of the band's, and 2,098
+# endpoints from the quadrants into the band missed the hold margin at FF,
+# of which the repair at global route could mend few within setup. Each
+# round puts inverter pairs ahead of the quadrant branch, or buffers ahead
+# of the band's feed, and routes the new nets before the next measurement.
+# Run ahead of any repair on the global route.
+proc trunk_rebalance_routed {tolerance rounds} {
+  set block [ord::get_db_block]
+  lassign [trunk_centre] cx cy
+  set pair_ps 30.0
+  set feed_ps 23.9
+  set ndr [$block findNonDefaultRule $::trunk_ndr]
+
+  # First the legs: the same global route put quadrants 2 and 3's pins about
+  # 40 ps after those of quadrants 0 and 1 (run r26), where the estimate
+  # after the tree had them within 17 ps. Each round, a pin more than the
+  # tolerance before the latest gets an inverter pair ahead of its pin
+  # stage, at the branch's root, whose second inverter then drives the long
+  # leg. Beside the pin stage in the channel, such cells left the
+  # incremental route congested (GRT-0116), and two delay buffers at the
+  # root, the second driving the leg, moved the pin by about 130 ps for the
+  # 40 ps asked (experiment r26g).
+  for {set round 0} {$round < $rounds} {incr round} {
+    trunk_measure global_routing
+    set pins {}
+    foreach name $::quadrants {
+      lappend pins [qclk_arrival $name/cclk]
+    }
+    set latest [tcl::mathfunc::max {*}$pins]
+    set legs {}
+    foreach name $::quadrants arrival $pins {
+      if {$latest - $arrival > $tolerance} {
+        lappend legs $name
+      }
+    }
+    puts [format "trunk: global route, legs round %d, quadrant pins %s ps" $round [join [lmap a $pins {format %.1f $a}] " "]]
+    if {$legs == {}} {
+      break
+    }
+    global_route -start_incremental
+    foreach name $legs {
+      set k [lsearch $::quadrants $name]
+      set points [list [list [expr {$cx - 2.0}] [expr {$cy - 5.0 - 1.5 * $k}]] [list [expr {$cx - 2.6}] [expr {$cy - 5.0 - 1.5 * $k}]]]
+      trunk_chain_before [[$block findInst qclk_$name] findITerm A] $::trunk_inverter qclk_leg_grt${round}_$name $points
+      puts "trunk: global route, an inverter pair ahead of the pin stage of $name"
+    }
+    trunk_fix
+    foreach net $::trunk_nets {
+      if {[$net getNonDefaultRule] == "NULL"} {
+        $net setNonDefaultRule $ndr
+      }
+    }
+    global_route -end_incremental
+  }
+
+  # Then the quadrants' registers and the band's, centred on each other
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [trunk_measure global_routing] band_lo band_hi q_lo q_hi medians
+    set offset [expr {($q_lo + $q_hi) / 2 - ($band_lo + $band_hi) / 2}]
+    puts [format "trunk: global route, round %d, quadrant registers' centre %+.1f ps from the band's" $round $offset]
+    if {abs($offset) <= $tolerance} {
+      return $offset
+    }
+    global_route -start_incremental
+    if {$offset < 0} {
+      set pairs [expr {max(1, round(-$offset / $pair_ps))}]
+      set points {}
+      for {set i 0} {$i < 2 * $pairs} {incr i} {
+        lappend points [list [expr {$cx - 2.0 - 0.6 * $i}] [expr {$cy - 3.0}]]
+      }
+      trunk_chain_before [[$block findInst qclk_root] findITerm A] $::trunk_inverter qclk_grt$round $points
+      puts [format "trunk: global route, %d inverter pairs ahead of the quadrant branch" $pairs]
+    } else {
+      set count [expr {max(1, round($offset / $feed_ps))}]
+      trunk_delay_before [[$block findInst cclk_band_feed] findITerm A] $count cclk_band_delay_grt$round
+      puts [format "trunk: global route, %d buffers ahead of the band's feed" $count]
+    }
+    trunk_fix
+    # The new nets take the core clock trunk's rule
+    foreach net $::trunk_nets {
+      if {[$net getNonDefaultRule] == "NULL"} {
+        $net setNonDefaultRule $ndr
+      }
+    }
+    global_route -end_incremental
+  }
+  lassign [trunk_measure global_routing] band_lo band_hi q_lo q_hi medians
+  set offset [expr {($q_lo + $q_hi) / 2 - ($band_lo + $band_hi) / 2}]
+  puts [format "trunk: global route, after %d rounds the quadrant registers' centre is %+.1f ps from the band's" $rounds $offset]
   return $offset
 }
 

@@ -10,6 +10,14 @@
 # that change are routed again incrementally, and the guides in the database
 # follow. Run r16 at global route had 391 pins over the limit, worst
 # 842 ps at quadrant 0's wflit_in_data and quadrant 3's config_budget pins.
+
+# The core clock's quadrant branch, balanced after the tree on placement
+# estimates, is balanced again on the global route before any repair
+# (trunk_rebalance_routed in flow/javelin/clock_trunk.tcl says why)
+source $::env(PROJECT_ROOT)/flow/javelin/clock_trunk.tcl
+source $::env(PROJECT_ROOT)/flow/javelin/quadrant_clock.tcl
+trunk_rebalance_routed $::env(TRUNK_TOLERANCE) 3
+
 estimate_parasitics -global_routing
 global_route -start_incremental
 #

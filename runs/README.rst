@@ -514,6 +514,30 @@ tree and global-route parasitics. They are not sign-off figures.
      - as r26
      - as r26; sign-off drc, lvs and routing pass
      - as r26
+   * - r26
+     - javelin
+     - top RTL of bbfc18f on quadrant r26w; flow of commit 4c3552f (cells moved out of the keep-out before legalisation)
+     - GDS; detailed routing 9,912 s at 12 threads, 24 passes, peak 35.4 GB; whole sign-off: SIGNOFF FAIL, 25 passed (setup f1 SS -38.8 ps on 4, slew 543.4 ps at 41 pins, 7 wiring faults, hold met)
+     - 7,393 hold buffers after the tree, 44 at global route
+     - not measured
+     - after the tree -227.9, at global route -136.6 before the repair, -6.9 after it (flow)
+     - see the record
+     - -12.7 ps after the repair at global route (flow); 2,098 endpoints under the margin before it
+     - 0
+     - 7 (2 M2 and 2 M6 spacing, 3 M6 shorts)
+     - as r14
+   * - r26g
+     - javelin
+     - as r26, from its clock tree database; quadrant branch balanced again on the global route (commit b4ded7e)
+     - global route with repair (4,306 s at 3 threads); not routed in detail
+     - 14 hold buffers at global route
+     - not measured
+     - -131.3 before the repair at global route, -1.6 after it (flow)
+     - see the record
+     - +2.4 ps after the repair at global route (flow); 1,419 endpoints under the margin before it
+     - 0
+     - not reached
+     - as r14
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock

@@ -198,3 +198,73 @@ With the branch balanced, the repairs at global route started from setup
 -131.3 ps on 365 endpoints (run r26: -136.6 ps on 522), which the setup
 repair took to -0.5 ps, and from 1,419 endpoints under the hold margin,
 worst -19.2 ps, TNS -1.9 ns (run r26: 2,098, -37.0 ps and -15.1 ns).
+
+The step ended at setup -1.6 ps and hold +2.4 ps on the flow's view, with 14
+hold buffers (run r26: -6.9 ps and -12.7 ps, 44 buffers), in 4,306 s at 3
+threads, most of it in the hold repair. Experiment r26g was not routed in
+detail.
+
+Top run r26 routed
+------------------
+
+Run r26 (flow of commit 4c3552f, before the rebalance) went on from its
+global route to the end: detailed routing 9,912 s at 12 threads, 24 passes,
+peak 35.4 GB (44,478, 11,422 and 9,391 violations after the first three,
+under 10 from the twelfth), then the final database and GDS in 348 s. Seven
+violations are left, the same kinds as run r23's:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M6
+   Metal Spacing        2      2
+   Short                0      3
+
+.. image:: r26_javelin_routed.png
+   :alt: Top run r26 routed, streamed to GDS with the quadrants merged
+
+Sign-off of run r26 (``signoff run signoff/javelin.toml -D variant=r26 -D
+quadrant_variant=r26w --out build/signoff/javelin.routed -j 14``, 29 minutes),
+with the pending rows written for run r23:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed, 456 s
+         fail slew/f1/SS: 41 pins over; worst wire30848/A 0.5434 ns (at most 0.32)
+   OPEN  slack        53 of 54 items passed, 463 s
+         fail setup/f1/SS: -0.038807 ns (at least 0), u_core_reset/top_early_rst_n$_DFF_P_/QN
+              to u_quadrant3/core_rst_n; 4 of 30835 endpoints miss, by 0.08544 ns in all
+   FAIL  lvs          7 of 8 items passed, 804 s
+         fail pending/shorts: nothing fails under the pending row javelin:lvs:shorts: remove the row
+   PASS  ir           2 of 2 items passed, 810 s
+   PASS  clocks       15 of 15 items passed, 1383 s
+   FAIL  routing      5 of 9 items passed, 1520 s
+         fail pending/shorts: nothing fails under the pending row javelin:routing:shorts: remove the row
+   PASS  drc          3 of 3 items passed, 1683 s
+   FAIL  record       17 of 20 items passed, 0 s
+         fail cell_area_um2: 10285, recorded as 10007 (within 200)
+         fail setup_slack_ns: -0.038807, recorded as -0.008347 (within 0.0222)
+         fail wire_length_um: 1.6064e+06, recorded as 1.5656e+06 (within 3.13e+04)
+   SIGNOFF FAIL javelin (not signed off): 25 passed; failed: routing, lvs, record; open: slack,
+         electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Hold is met in every mode and corner. Slew is over at 12 pins at TT and FF
+too. The routing faults are those of detailed routing above: the three M6
+shorts lie against the quadrants' abstracts at their edges (quadrant 0 and
+2 at x 330.04 um, quadrant 1 at x 4.83 um), and no short joins two top nets,
+so LVS finds none. IR drop is 1.75% on VDD and 1.99% on VSS. The run was
+not recorded (``--record`` was not given), so the record check compared it
+with run r23's figures.
+
+After this sign-off the pending rows were rewritten to run r26's figures:
+the LVS and routing short rows are gone, and the slew, setup and wiring
+rows give run r26's pins, endpoints and places. No sign-off has run with
+them yet.
+
+What was not run
+----------------
+
+- No closing ECO, flat timing or hand-off on run r26.
+- Experiment r26g was not routed in detail, and no top has been routed with
+  the branch balanced on the global route.
+- The top's clock targets (``scripts/targets/clock_targets.tcl``) were not
+  run on run r26.

@@ -8,11 +8,11 @@ streamed from 32 SRAM buffers. The die is four copies of the hardened partition
 `quadrant` and the top level `javelin`, closed in three modes (`f1`, `f2`,
 `shift`).
 
-![The routed top level of run r23: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r23_javelin_routed.png)
+![The routed top level of run r26: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r26_javelin_routed.png)
 
-The picture is the routed top of run r23 (flow of commit f0d4546) on
-quadrant r15x, streamed to GDS, from the run record "Run r23: the top on
-derated quadrant views, and flat timing before detailed routing" in `runs/`.
+The picture is the routed top of run r26 (flow of commit 4c3552f) on
+quadrant r26w, streamed to GDS, from the run record "Quadrant r26w signed
+off; the top's quadrant legs at global route" in `runs/`.
 
 ## Targets and results
 
@@ -39,14 +39,14 @@ derated quadrant views, and flat timing before detailed routing" in `runs/`.
 | SLVT share | 35% | quadrant 0 of 81,376 cells (run r15v); top 2.0% (1,523 of 74,797, run r21); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r15v and r21 |
 | quadrant setup and hold, f1, f2, shift | met | met: setup +2.7 ps (f1 SS), hold +2.0 ps (shift FF), +6.2 ps (f1 and f2 FF); run r26v before its hold swaps: hold -2.1 ps on 1 endpoint | quadrant sign-off, runs r26w and r26v |
 | quadrant slew | 320 ps | met, worst 309.3 ps | quadrant sign-off (electrical), run r26w |
-| top setup and hold | met | on the derated quadrant views: setup **-23.2 ps** f1 SS (6 of 30,822 endpoints, quadrant 0's `desc_out_valid[3]` into a crossbar lane), hold met in every mode and corner (worst +5.0 ps), f2 and shift met (run r23, before its closing ECO); run r21 on the old views: -8.3 ps on 3; run r14: -287.0 ps setup, -28.3 ps hold | top sign-off, runs r23, r21 and r14 |
+| top setup and hold | met | run r26 on quadrant r26w: setup **-38.8 ps** f1 SS (4 of 30,835 endpoints, the early core reset into quadrant 3's `core_rst_n`), hold met in every mode and corner, before any closing ECO; run r23 on the derated quadrant views: setup **-23.2 ps** f1 SS (6 of 30,822 endpoints, quadrant 0's `desc_out_valid[3]` into a crossbar lane), hold met in every mode and corner (worst +5.0 ps), f2 and shift met (run r23, before its closing ECO); run r21 on the old views: -8.3 ps on 3; run r14: -287.0 ps setup, -28.3 ps hold | top sign-off, runs r26, r23, r21 and r14 |
 | flat timing across the hierarchy | met | run r23 with r15x, before its closing ECO (setup at SS and hold at FF run; hold at SS and TT not run): setup **-35.4 ps** f1 SS (10 endpoints, crossbar lanes), hold at FF met in f1 (+4.5 ps) and f2 (+4.1 ps), **-18.3 ps** in shift (3: `link0_ready` and two bank-closed inputs); a flat sizing what-if reaches -7.4 ps on 4 with 41 swaps; run r21 on views without the derate: -67.4 ps on 338 and -19.9 ps on 57 | `make javelin-flat-lists` (`scripts/targets/flat_timing.tcl`, `flow/javelin/flat_sizing.tcl`), runs r23 and r21 |
-| top slew | 320 ps | **467.6 ps** at 39 pins (SS), 8 at TT and FF (run r23, before its closing ECO); 423.5 ps at 28 pins (run r21); 673.6 ps at 159 pins (run r14) | top sign-off, runs r23, r21 and r14 |
+| top slew | 320 ps | **543.4 ps** at 41 pins (SS), 12 at TT and FF (run r26, before any closing ECO); 467.6 ps at 39 pins (run r23, before its closing ECO); 423.5 ps at 28 pins (run r21); 673.6 ps at 159 pins (run r14) | top sign-off, runs r26, r23, r21 and r14 |
 | quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 282.3 ps, 65.3 ps | `scripts/targets/clock_targets.tcl`, run r26w routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 230.8 ps, 33.6 ps, the link capture registers included | same |
 | CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | routed: 559.3 ps from cclk_a, 552.4 ps from cclk_b, skew 90.2 ps (run r23 with r15x); 551.7, 553.6 and 88.4 ps (run r21); 557.4, 559.0 and 99.0 ps (run r20); 826.2 ps and 264.4 ps (run r14) | `scripts/targets/clock_targets.tcl`, runs r23, r21, r20 and r14 |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26w); top 1.65% VDD, 1.97% VSS (run r23; 1.55% and 2.11% in run r21); sum 1.94% and 2.28%, added by hand (`ir_sum.py` ran on runs r15v and r23, 1.94% and 2.29%, and not on this pair, since run r23's report is not on this machine); each SRAM at 7.98 mW as the locked limits count it; run r14 had 2.815% and a sum of 3.150% | sign-off ir, `scripts/targets/ir_sum.py`, runs r26w, r15v and r23 |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r26w); top **SIGNOFF FAIL**, 25 passed, failed routing (5 faults), LVS (1 short) and DRC (only a stale pending row, since removed), open (listed) slack and electrical (run r23, before its closing ECO); run r21: 22 passed | runs r26w, r23 and r21 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26w); top 1.75% VDD, 1.99% VSS (run r26); 1.65% and 1.97% (run r23; 1.55% and 2.11% in run r21); sum for runs r26w and r26 2.04% and 2.30%, added by hand (`ir_sum.py` ran on runs r15v and r23, 1.94% and 2.29%, and was not run on this pair); each SRAM at 7.98 mW as the locked limits count it; run r14 had 2.815% and a sum of 3.150% | sign-off ir, `scripts/targets/ir_sum.py`, runs r26w, r15v and r23 |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r26w); top **SIGNOFF FAIL**, 25 passed, failed routing (7 faults and a stale row), LVS (a stale row only) and record, open (listed) slack and electrical (run r26, before any closing ECO); run r23: 25 passed, failed routing (5 faults), LVS (1 short) and DRC (only a stale pending row, since removed), open (listed) slack and electrical (run r23, before its closing ECO); run r21: 22 passed | runs r26w, r23 and r21 |
 
 ## Status
 
@@ -60,7 +60,8 @@ write packet no longer takes its deadline out of the reach of the 16-bit
 compares (a bench case in which the host held a write's data for 29,100 core
 cycles; the write then waited over 6,000 cycles behind later deadlines).
 
-Where things stand (the run records "Runs r25 and r26: writes stamped at
+Where things stand (the run records "Quadrant r26w signed off; the top's
+quadrant legs at global route", "Runs r25 and r26: writes stamped at
 their last data flit", "Run r23: the top on derated quadrant views, and flat
 timing before detailed routing" and "Run r23's closing ECO, and run r24:
 pin-access reserve in the band" in `runs/` have the detail):
@@ -76,31 +77,43 @@ pin-access reserve in the band" in `runs/` have the detail):
   the same RTL on an outline that its floorplan derived 0.162 um wider,
   failed only the locked die-area goal (21,993 against 21,983 um2), and the
   floorplan now keeps the frozen outline (commit 3f8f297).
-- The top has not yet been laid out on the changed quadrant. Run r25 of the
-  top, on quadrant r25v, reached global route with no overflow and +19.5 ps
-  setup and +14.7 ps hold on the flow's view, and was stopped in its fourth
-  pass of detailed routing (40,143, 8,194 and 6,530 violations after the
-  first three) when quadrant r25v missed its outline goal: its floorplan had
-  derived a die 0.162 um wider than the frozen one from the 181 cells that
-  the change added. The floorplan now keeps the frozen outline (commit
-  3f8f297), and run r26 is on it.
-- The latest signed-off top is still run r23 (flow of commit f0d4546 on
-  quadrant r15x, which is r15v with the edge abstract and the derated views,
-  RTL of bbfc18f): **SIGNOFF FAIL**, 25 checks passed. Its misses, each in
-  `signoff/pending`: setup -23.2 ps at f1/SS on 6 endpoints (crossbar lane
-  paths into and out of the quadrants, and two configuration budget
-  registers into quadrant 3); slew over 320 ps at 39 pins at SS (worst
-  467.6 ps), 8 at TT and FF; five wiring faults that detailed routing left
-  after its 24 passes: 3 spacing violations at the keep-out's west edge, and
-  2 M6 shorts, one of them between a write buffer data net and an SRAM input
-  net, which LVS shows as its one short. Hold is met in every mode and
-  corner (worst +5.0 ps), the clocks check passes, IR drop is 1.65% on VDD
-  and 1.97% on VSS, and the clock targets pass: CCLK insertion 559.3 ps from
-  `cclk_a` and 552.4 ps from `cclk_b`, skew across the hierarchy 90.2 ps.
-  The pending row for its timing now covers setup at f1/SS alone, so a hold,
-  f2 or shift miss fails sign-off until it has a row of its own.
+- The top on the changed quadrant is run r26 (flow of commit 4c3552f on
+  quadrant r26w, RTL of bbfc18f at the top), routed to GDS: 24 passes of
+  detailed routing in 9,912 s at 12 threads, 7 wiring violations left (2
+  M2 and 2 M6 spacing, 3 M6 shorts). Its whole `signoff run` (29 minutes
+  at 14 jobs): **SIGNOFF FAIL**, 25 checks passed; failed routing (the 7
+  faults, and a pending row with nothing under it), LVS (only such a row)
+  and record (cell area, setup and wire length moved from the recorded
+  run r23); open (listed) slack and electrical. DRC, clocks, IR drop
+  (1.75% VDD, 1.99% VSS), power, bench, gate-level simulation and mutants
+  pass. Setup misses by 38.8 ps at f1/SS on 4 of 30,835
+  endpoints, the worst the early core reset into quadrant 3's
+  `core_rst_n`; hold is met in every mode and corner; slew is over 320 ps
+  at 41 pins at SS (worst 543.4 ps, a repeater input), 12 at TT and FF;
+  LVS finds no short, so the pending row left from run r23's short failed
+  as a row with nothing under it. The pending rows were written for run
+  r23 and are rewritten to run r26's figures after this sign-off, which
+  did not run again with them.
+- Run r26's global route showed the quadrants clocked about 80 ps ahead of
+  the band at both corners: the trunk's balance after the tree estimates
+  the long wide-M7 quadrant legs as default-width M5, and they route far
+  faster. 2,098 endpoints missed the hold margin at global route (worst
+  -37.0 ps). The branch is now balanced again on the global route, before
+  its repairs (commit b4ded7e). On run r26's tree (experiment r26g) that
+  brought the quadrant pins within 7.3 ps of each other and the centre to
+  -10.7 ps, and the repairs ended at setup -1.6 ps and hold +2.4 ps (run
+  r26: -6.9 and -12.7 ps). It has not yet been routed in detail.
+- Before run r26, detailed placement stopped on one of 453 cells that
+  global placement had left inside the keep-out (DPL-0036). A hook moves
+  such cells to the keep-out's edge before legalisation (commit 4c3552f).
+- Run r23 (flow of commit f0d4546 on quadrant r15x, RTL of bbfc18f) was
+  the top's last sign-off on the quadrant before the change: **SIGNOFF
+  FAIL**, 25 checks passed, setup -23.2 ps at f1/SS on 6 endpoints, slew
+  467.6 ps at 39 pins, 5 wiring faults; hold met (+5.0 ps), IR drop 1.65%
+  and 1.97%, CCLK insertion 559.3 ps from `cclk_a`, skew across the
+  hierarchy 90.2 ps.
 - Run r23's closing ECO (variant r23e) made its edits but its detailed
-  routing never ran to the end: the first attempt stopped four times on flop
+  routing never ran to the end, and no closing ECO has run on run r26: the first attempt stopped four times on flop
   pins without an access point (DRT-1231), and the second, with the ECO's
   handling of such pins (commit 2877850), was in its sixth pass (2,722
   violations after the fifth) when its session ended. A full reroute from
@@ -131,16 +144,17 @@ pin-access reserve in the band" in `runs/` have the detail):
   about 20 min, the ECO's routing about as long as the first hour of a full
   routing) it would take about 7.5 hours, against the 6 aimed at.
 
-What is open, in order: the top laid out and signed off on quadrant r26v,
-then its closing ECO run to the end (run r23's misses were 6 setup
-endpoints, 39 slew pins, 5 routing faults, and flat timing's 41 swaps and 3
-shift hold misses), with the router's stops on pins without access points
-mended by the ECO's handling or avoided by routing every net again from its
-guides; detailed routing's time at its cause (the first passes take about
-an hour, mostly on M2 in the band's west part); the flat step proven on a
-routed run; a rehearsal of `make signoff` from a clean clone; the views'
-clock pin edge and shift-mode arcs; and the release (hand-off from a clean
-`make signoff`, tag v1.0).
+What is open, in order: the top routed again with the branch balanced on
+the global route (commit b4ded7e), signed off, then its closing ECO run to
+the end (run r26's misses are 4 setup endpoints, 41 slew pins and 7 wiring
+faults), with the router's stops on pins without access points mended by
+the ECO's handling or avoided by routing every net again from its guides;
+the pending rows checked by a sign-off against run r26's misses; flat
+timing on run r26; detailed routing's time at its cause (the first three
+passes took about 80 minutes in run r26, mostly on M2 in the band's west
+part); the flat step proven on a routed run; a rehearsal of `make signoff`
+from a clean clone; the views' clock pin edge and shift-mode arcs; and the
+release (hand-off from a clean `make signoff`, tag v1.0).
 
 ## Using the repository
 

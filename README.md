@@ -170,7 +170,7 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 | `make quadrant-place`, `make javelin-place` | the flow of one level through detailed placement |
 | `make quadrant-final`, `make javelin-final` | the flow of one level through routing to the final database, GDS and parasitics |
 | `make quadrant-eco` | the quadrant's closing ECO on its routed database by threshold swaps (faster twins for setup and slew, slower ones for hold), then its final database, GDS and parasitics |
-| `make quadrant-eco-hold` | a routed ECO for the quadrant's hold misses that thresholds can't mend (outside `make signoff`; over 20 GB; not needed by run r26w) |
+| `make quadrant-eco-hold` | a routed ECO for the quadrant's hold misses that thresholds can't mend (outside `make signoff` and CI; over 20 GB; not needed by run r26w; kept as at commit c811e35, last run on quadrant r10 as run r10e1 and not run since) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on the quadrant and on the routed top, flat timing's lists (`make javelin-flat-lists`), the top's closing ECO (`make javelin-eco`), `signoff run` on the ECO's top, the hand-off views and the project's own scripts (hours; not yet rehearsed) |
 | `make javelin-grt-flat JAVELIN_GRT_FLAT=1` | flat timing's fixes on the top's global route, before detailed routing (`flow/javelin/grt_flat.tcl`): the global route's netlist and parasitics timed flat with the quadrant's, the swaps of `flow/javelin/flat_sizing.tcl` and buffers ahead of flat hold misses applied in a session of their own, and the global route made again; `make javelin-route` runs it first. Off by default until a routed run shows whether its global route's hold figures hold (run r23) |
 | `make javelin-eco` | the top's closing ECO on its routed database, from a sign-off folder (`JAVELIN_ECO_SIGNOFF`), with flat timing's swaps and hold pins where given; `ECO_DRY_RUN=1` on the ORFS run writes the edits without routing |

@@ -909,11 +909,21 @@ proc trunk_rebalance_routed {tolerance rounds} {
     global_route -end_incremental
   }
 
-  # Then the quadrants' registers and the band's, centred on each other
+  # Then the quadrants' registers and the band's, centred on each other, or
+  # the quadrants' centre put TRUNK_CENTRE_AIM ps from the band's. This
+  # estimate reads the band's clock later than sign-off does, and by more
+  # than the quadrants': run r26g's last round read the quadrants' latest
+  # register at 627.2 ps and the band's earliest at 555.6 ps at SS, where
+  # sign-off of the same tree (run r27v) read 591.7 ps and 476.6 ps. Centred
+  # here, the quadrants therefore come about 43 ps late against the band at
+  # sign-off, and the skew across the hierarchy (113.2 ps) and the CCLK
+  # insertion (591.7 ps) missed their targets (100 and 590 ps).
+  set aim [expr {[info exists ::env(TRUNK_CENTRE_AIM)] ? $::env(TRUNK_CENTRE_AIM) : 0.0}]
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [trunk_measure global_routing] band_lo band_hi q_lo q_hi medians
-    set offset [expr {($q_lo + $q_hi) / 2 - ($band_lo + $band_hi) / 2}]
-    puts [format "trunk: global route, round %d, quadrant registers' centre %+.1f ps from the band's" $round $offset]
+    set offset [expr {($q_lo + $q_hi) / 2 - ($band_lo + $band_hi) / 2 - $aim}]
+    puts [format "trunk: global route, round %d, quadrant registers' centre %+.1f ps from the aim, %+.1f ps from the band's" \
+      $round $offset [expr {$offset + $aim}]]
     if {abs($offset) <= $tolerance} {
       return $offset
     }
@@ -941,8 +951,8 @@ proc trunk_rebalance_routed {tolerance rounds} {
     global_route -end_incremental
   }
   lassign [trunk_measure global_routing] band_lo band_hi q_lo q_hi medians
-  set offset [expr {($q_lo + $q_hi) / 2 - ($band_lo + $band_hi) / 2}]
-  puts [format "trunk: global route, after %d rounds the quadrant registers' centre is %+.1f ps from the band's" $rounds $offset]
+  set offset [expr {($q_lo + $q_hi) / 2 - ($band_lo + $band_hi) / 2 - $aim}]
+  puts [format "trunk: global route, after %d rounds the quadrant registers' centre is %+.1f ps from the aim" $rounds $offset]
   return $offset
 }
 

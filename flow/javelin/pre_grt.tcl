@@ -5,6 +5,10 @@
 source $::env(PROJECT_ROOT)/flow/javelin/setup.tcl
 javelin_routing_layers
 
+# M2 to M5 closed over the strip east of the keep-out (javelin_close_strip
+# says why), for this global route and the incremental ones of the stage
+javelin_close_strip
+
 # Obstruct M6 over each quadrant, which routes M1 to M6 inside. Its routing
 # LEF leaves M6 open, because the global router blocks the layer above a
 # macro's top obstruction: with the full abstract, M7 had no capacity over the

@@ -98,6 +98,35 @@ proc javelin_routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# The strip east of the keep-out, in um: from 1 um inside the keep-out's east
+# edge (so that the global router's cell column that the edge cuts is closed
+# too; experiment r26s) to the core's east edge, between the corridors. The
+# floorplan cuts its rows (flow/javelin/macros.tcl), so no repeater can stand
+# there, and a net from the north corridor to the south corridor runs its
+# whole height, about 153 um, between repeaters at the keep-out's edges.
+proc javelin_strip {} {
+  lassign [dict get [die_geometry] keepout] kx1 ky1 kx2 ky2
+  set core_east [um [[[ord::get_db_block] getCoreArea] xMax]]
+  return [list [expr {$kx2 - 1.0}] $ky1 $core_east $ky2]
+}
+
+# Close M2 to M5 over that strip to the global router, so that the nets that
+# cross it take M7 (vertical) and M6. On M3 and M5 such nets read about
+# 1.8 times slower in sign-off's extraction than in the global route's
+# estimate on which the repair at global route judges them (experiment r26s:
+# 409 ps at a repeater input on M5 against 223 ps estimated), and run r27v
+# left ten of its 29 pins over the slew limit there (up to 471.9 ps). The
+# wiring ECO that closed the strip on the routed top (run r27r) had its
+# global route put the same nets on M7 at an estimated 104 to 171 ps. No
+# cell, port or pin lies in the strip, so no net needs those layers there.
+proc javelin_close_strip {} {
+  set strip [javelin_strip]
+  foreach layer {M2 M3 M4 M5} {
+    set_global_routing_region_adjustment $strip -layer $layer -adjustment 1.0
+  }
+  puts [format "routing layers: M2 to M5 closed over the strip east of the keep-out, (%.2f, %.2f) to (%.2f, %.2f) um" {*}$strip]
+}
+
 # The band's west part, between the quadrants and west of the keep-out,
 # less the SRAMs, as rectangles (um) that keep margin um from the SRAMs and
 # from the part's edges: the strips between SRAM columns at full height, and

@@ -311,7 +311,11 @@ javelin-eco-reroute:
 # the routed ECO above reroutes the whole die (26 to 33 minutes a pass on
 # run r23). The top's library already holds the SLVT cells (from the tree
 # on). The margins are the routed ECO's for setup, and for hold the 4 to
-# 6 ps by which flat timing reads hold worse than the views do.
+# 6 ps by which flat timing reads hold worse than the views do. After its
+# repairs the session trims the band's early clock leaves by threshold
+# (flow/javelin/eco_clock_trim.tcl), for the skew across the hierarchy: on
+# variant r27v the trial took the band's earliest register from 517.1 to
+# 527.8 ps on the flow's extraction, 43 steps, slack unchanged.
 JAVELIN_ECO_VT_VARIANT = $(FLOW_VARIANT)v
 JAVELIN_ECO_VT_RESULTS = $(FLOW_BUILD)/javelin/results/asap7/javelin/$(JAVELIN_ECO_VT_VARIANT)
 JAVELIN_ECO_VT_SETUP_MARGIN ?= 15
@@ -322,7 +326,7 @@ javelin-eco-vt:
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),run FLOW_VARIANT=$(JAVELIN_ECO_VT_VARIANT) $(JAVELIN_TREE_VT) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt ECO_SOURCE=$(call flow_results,javelin) \
 	  ECO_SDC=$(CURDIR)/constraints/javelin_f1.sdc ECO_SETUP_MARGIN=$(JAVELIN_ECO_VT_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(JAVELIN_ECO_VT_HOLD_MARGIN)),$@)
+	  ECO_HOLD_MARGIN=$(JAVELIN_ECO_VT_HOLD_MARGIN) ECO_CLOCK_TRIM_TCL=$(CURDIR)/flow/javelin/eco_clock_trim.tcl),$@)
 	@$(call flow_orfs,javelin,$(JAVELIN_SDC),run FLOW_VARIANT=$(JAVELIN_ECO_VT_VARIANT) $(JAVELIN_TREE_VT) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply ECO_SOURCE=$(call flow_results,javelin))
 	@klayout -zz -r flow/javelin/quadrant_gds.py -rd in_gds=$(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_VARIANT)/6_final.gds \

@@ -231,6 +231,12 @@ foreach line $hold_left {
   puts "eco: hold left: $line"
 }
 
+# A level's own threshold trim of its clock leaves, where one is named
+# (flow/javelin/eco_clock_trim.tcl at the top); it uses the procedures above
+if {[info exists ::env(ECO_CLOCK_TRIM_TCL)] && $::env(ECO_CLOCK_TRIM_TCL) != ""} {
+  source $::env(ECO_CLOCK_TRIM_TCL)
+}
+
 global_route -end_incremental
 eco_report "after the repair"
 

@@ -598,6 +598,54 @@ tree and global-route parasitics. They are not sign-off figures.
      - 0
      - not reached
      - as r14
+   * - r27t
+     - javelin
+     - variant r27v's routed database; the threshold ECO's session with the clock trim (commit 2d5c59f), a trial
+     - swap list only; nothing applied
+     - as r27
+     - not measured
+     - +8.81, unchanged by the trim (flow, f1)
+     - not reported
+     - +5.26 ps, unchanged by the trim (flow)
+     - as r27
+     - as r27
+     - as r14
+   * - r28b
+     - javelin
+     - as r28, with a centring aim of -35 ps
+     - global route, stopped after its setup repair
+     - as r28 to its setup repair
+     - not measured
+     - -5.0 after the setup repair at global route (flow, f1)
+     - not reported
+     - 1,542 endpoints under the 15 ps margin before the hold repair
+     - 0
+     - not reached
+     - as r14
+   * - r28
+     - javelin
+     - top RTL of bbfc18f on quadrant r26w; run r27's database to its tree, then the flow of commit e18f028 (M2 to M5 closed over the strip east of the keep-out, centring aim -20 ps)
+     - GDS; global route 3,052 s at 4 threads; detailed routing 9,708 s at 12 threads, 24 passes, peak 30.7 GB
+     - as r27, 835 hold buffers at global route
+     - not measured
+     - -3.4 after the repair at global route; -29.0 routed (flow, f1)
+     - see the record
+     - +14.3 ps after the repair at global route; +6.1 ps routed (flow)
+     - 0
+     - 5 (2 M2 and 2 M6 spacing, 1 M6 short)
+     - as r14
+   * - r28v
+     - javelin
+     - as r28; threshold ECO of the top with the clock trim (commit 2d5c59f), 52 swaps
+     - GDS, whole sign-off with its record: SIGNOFF OPEN, 26 passed (routing, slack and electrical listed)
+     - as r28
+     - 63.0% (sign-off)
+     - sign-off f1 SS -13.3 (1 endpoint, listed)
+     - not reported
+     - sign-off +3.7 ps at FF (shift), +6.1 ps (f1 and f2)
+     - as r28
+     - as r28; sign-off drc and lvs pass
+     - as r14
 
 Records, by title: "First placement of both levels" (runs q1 and t1),
 "Quadrant placement with the reworked write streams" (run q2), "First clock
@@ -622,4 +670,6 @@ r25v and r26 of the quadrant, run r25 of the top) and "Quadrant r26w signed
 off; the top's quadrant legs at global route" (run r26w of the quadrant, run
 r26 of the top and experiment r26g) and "Run r27: the top routed with the
 quadrant branch balanced, and its threshold ECO" (runs r26v, r26s, r27, r27v
-and r27r of the top).
+and r27r of the top) and "Run r28: the top with the strip east of the
+keep-out closed below M6, and its threshold ECO with a clock trim" (runs
+r27t, r28b, r28 and r28v of the top).

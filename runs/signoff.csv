@@ -4,19 +4,19 @@ javelin,bench_read_accept_permille,1000
 javelin,bench_read_latency_cycles,10
 javelin,bench_vault_issue_permille,1000
 javelin,bench_write_accept_permille,900
-javelin,cell_area_um2,10172.6
+javelin,cell_area_um2,10119.3
 javelin,core_area_um2,170695
 javelin,die_area_um2,171607
 javelin,excepted_endpoints,354
 javelin,exceptions,43
-javelin,hold_slack_ns,0.003232
+javelin,hold_slack_ns,0.00374
 javelin,max_delays_ns,0.5
 javelin,period_ns,1.1111
-javelin,power_mw,348.242
-javelin,setup_slack_ns,0.008811
+javelin,power_mw,348.075
+javelin,setup_slack_ns,-0.013261
 javelin,synth_cells,57762
 javelin,timed_endpoints,96898
-javelin,wire_length_um,1.59496e+06
+javelin,wire_length_um,1.58406e+06
 quadrant,bench_cycles,5370
 quadrant,bench_read_accept_permille,1000
 quadrant,bench_read_latency_cycles,10

@@ -8,14 +8,15 @@ streamed from 32 SRAM buffers. The die is four copies of the hardened partition
 `quadrant` and the top level `javelin`, closed in three modes (`f1`, `f2`,
 `shift`).
 
-![The routed top level of variant r27v: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r27v_javelin_routed.png)
+![The routed top level of variant r28v: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r28v_javelin_routed.png)
 
-The picture is the routed top of variant r27v (run r27 with its threshold
-ECO) on quadrant r26w, streamed to GDS, from the run record "Run r27: the
-top routed with the quadrant branch balanced, and its threshold ECO" in
-`runs/`. The top's figures below come from that layout and its sign-off
-(flow of commit b4ded7e for the global route and the stages before it,
-threshold ECO of commit 764a3f1) unless a row names another run.
+The picture is the routed top of variant r28v (run r28 with its threshold
+ECO) on quadrant r26w, streamed to GDS, from the run record "Run r28: the
+top with the strip east of the keep-out closed below M6, and its threshold
+ECO with a clock trim" in `runs/`. The top's figures below come from that
+layout and its sign-off (flow of commit e18f028 for the global route, run
+r26's database up to its tree, threshold ECO of commit 2d5c59f) unless a
+row names another run.
 
 ## Targets and results
 
@@ -25,31 +26,31 @@ threshold ECO of commit 764a3f1) unless a row names another run.
 | write acceptance, sustained | 800 permille | 900 | same |
 | vault issue, hot vault | 1000 permille | 1000 | same |
 | uncontended read latency, F1 | 16 core cycles | 10 (one more across the band, for the relays) | same |
-| bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant), with the paused write packet | top sign-off, run r27v; quadrant sign-off, run r26w |
-| line and branch coverage | 90% | 100% and 100% (top, run r27v; quadrant, run r26w) | each level's sign-off; in CI (`make ci`) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95% (28 of 30, 19 of 20, run r27v); quadrant 93% and 100% (run r26w) | each level's sign-off; in CI |
-| bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r26w and r27v |
+| bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant), with the paused write packet | top sign-off, run r28v; quadrant sign-off, run r26w |
+| line and branch coverage | 90% | 100% and 100% (top, run r28v; quadrant, run r26w) | each level's sign-off; in CI (`make ci`) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95% (28 of 30, 19 of 20, run r28v); quadrant 93% and 100% (run r26w) | each level's sign-off; in CI |
+| bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r26w and r28v |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit d912274 |
-| clock switch on the top netlist, steady pulse | 555.6 ps | listed miss: **554.5 ps** SS and **547.6 ps** FF, switches within 5.39 cycles of CCLK_B (run r27v); earlier layouts 554.2 and 544.4 ps (run r21) | `tests/clock_switch/netlist.sh`, runs r27v and r21 |
+| clock switch on the top netlist, steady pulse | 555.6 ps | listed miss: **553.1 ps** SS and **543.8 ps** FF, switches within 5.37 cycles of CCLK_B (run r28v); earlier layouts 554.5 and 547.6 ps (run r27v), 554.2 and 544.4 ps (run r21) | `tests/clock_switch/netlist.sh`, runs r28v, r27v and r21 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
-| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r26w, 69 s); top, all nine chains (run r27v, 257 s) | `tests/scan_shift/run.sh`, runs r26w and r27v |
-| four-state reset | no unknown control output | pass on RTL and both synthesized netlists (quadrant run r26, which r26w keeps; top run r27, whose synthesis is run r26's) | `tests/four_state/run.sh`, runs r26 and r27 |
+| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r26w, 69 s); top, all nine chains (run r28v, 312 s) | `tests/scan_shift/run.sh`, runs r26w and r28v |
+| four-state reset | no unknown control output | pass on RTL and both synthesized netlists (quadrant run r26, which r26w keeps; top run r27, whose synthesized netlist run r28 keeps, byte for byte) | `tests/four_state/run.sh`, runs r26 and r27 |
 | quadrant size | 78,000 logic cells | 70,305 | quadrant sign-off, run r26w |
 | top size | 51,000 logic cells | 50,930 | `signoff run --only size`, run r7 netlist (same RTL and synthesis as r13) |
 | quadrant utilization | 58% | 62.0% routed (run r26w, sign-off); 58.0% target in the frozen core (run r26 floorplan); 58.2% placed (run r10) | quadrant sign-off; floorplan; `scripts/targets/layout_targets.tcl` (run r10) |
 | channels between quadrants | 12 um | 8.19 um | floorplan of run r10 |
-| SLVT share | 35% | quadrant 0 of 81,981 cells (run r26w); top 2.2% (1,681 of 76,773, run r27v); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r26w and r27v |
+| SLVT share | 35% | quadrant 0 of 81,981 cells (run r26w); top 2.1% (1,618 of 76,142, run r28v); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r26w and r28v |
 | quadrant setup and hold, f1, f2, shift | met | met: setup +2.7 ps (f1 SS), hold +2.0 ps (shift FF), +6.2 ps (f1 and f2 FF); run r26v before its hold swaps: hold -2.1 ps on 1 endpoint | quadrant sign-off, runs r26w and r26v |
 | quadrant slew | 320 ps | met, worst 309.3 ps | quadrant sign-off (electrical), run r26w |
-| top setup and hold | met | met in every mode and corner: setup +8.8 ps (f1 SS), +119.3 ps (f2 and shift SS); hold +3.2 ps (shift FF), +5.8 ps (f1 FF), +4.4 ps (f2 FF) (run r27v); run r27 before its ECO -13.1 ps setup on the flow's extraction | top sign-off, run r27v |
-| flat timing across the hierarchy | met | listed misses (setup at SS and hold at FF in every mode; TT not run): setup **-54.9 ps** f1 SS on 4 endpoints (each quadrant's `scan_in[1]` into a scan input that f1 still times), hold **-22.4 ps** shift FF on 96 (`link0_ready`, `link1_ready` and 94 vault bank-closed inputs, worst -11.2 ps), f1 and f2 hold met (+4.8 and +3.4 ps) (run r27v); run r23 had -35.4 ps on 10 and -18.3 ps on 3 | `scripts/targets/flat_timing.tcl`, runs r27v and r23 |
-| top slew | 320 ps | listed miss: **471.9 ps** at 29 pins (SS), 467.4 and 465.8 ps at 10 pins (TT, FF), ten of them repeater inputs on nets through the strip east of the keep-out (run r27v); run r23 had 467.6 ps at 39 pins | top sign-off, runs r27v and r23 |
+| top setup and hold | met | listed miss in setup: **-13.3 ps** f1 SS on 1 endpoint (`u_core_reset/top_early_rst_n` into quadrant 3's `core_rst_n`), +120.4 ps in f2 and shift; hold met, +3.7 ps (shift FF), +6.1 ps (f1 and f2 FF) (run r28v); run r27v met setup at +8.8 ps, run r23 had -23.2 ps before its ECO | top sign-off, runs r28v, r27v and r23 |
+| flat timing across the hierarchy | met | listed misses (setup at SS and hold at FF in every mode; TT not run): setup **-55.6 ps** f1 SS on 6 endpoints (each quadrant's `scan_in[1]` into a scan input that f1 still times, and quadrant 3's `core_rst_n` at -4.9 ps), hold **-24.3 ps** shift FF on 55 (`link0_ready`, `link1_ready` and 53 vault bank-closed inputs, worst -9.1 ps), f1 and f2 hold met (+6.1 and +5.7 ps) (run r28v); run r27v had -54.9 ps on 4 and -22.4 ps on 96, run r23 -35.4 ps on 10 and -18.3 ps on 3 | `scripts/targets/flat_timing.tcl`, runs r28v, r27v and r23 |
+| top slew | 320 ps | listed miss: **382.4 ps** at 16 pins (SS), 371.0 and 365.4 ps at 1 pin (TT, FF), none of them through the strip east of the keep-out now (run r28v); run r27v had 471.9 ps at 29 pins, run r23 467.6 ps at 39 | top sign-off, runs r28v, r27v and r23 |
 | quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 282.3 ps, 65.3 ps | `scripts/targets/clock_targets.tcl`, run r26w routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 230.8 ps, 33.6 ps, the link capture registers included | same |
-| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | listed misses: 589.8 ps from cclk_a (f1), **591.7 ps** from cclk_b (f2), skew **113.2 ps** (run r27v, the quadrants' registers centred on the band's); run r23 had 559.3 ps, 552.4 ps and 90.2 ps | `scripts/targets/clock_targets.tcl`, runs r27v and r23 |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26w); top 1.756% VDD, 1.983% VSS (run r27v); sum 2.042% and 2.288% (`ir_sum.py` on runs r26w and r27v); each SRAM at 7.98 mW as the locked limits count it | sign-off ir, `scripts/targets/ir_sum.py`, runs r26w and r27v |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r26w); top **SIGNOFF OPEN**, 27 passed, open (listed) routing (6 wiring faults) and electrical (slew); DRC, LVS, slack, clocks, IR, bench, gatesim and mutants pass (run r27v, with `--record`) | runs r26w and r27v |
+| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | met: 570.1 ps from cclk_a (f1), 572.3 ps from cclk_b (f2), skew 88.5 ps (run r28v, after the clock trim); run r27v missed them at 589.8, 591.7 and 113.2 ps, run r23 had 559.3, 552.4 and 90.2 ps | `scripts/targets/clock_targets.tcl`, runs r28v, r27v and r23 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26w); top 1.761% VDD, 1.993% VSS (run r28v); sum 2.047% and 2.298% (`ir_sum.py` on runs r26w and r28v); each SRAM at 7.98 mW as the locked limits count it | sign-off ir, `scripts/targets/ir_sum.py`, runs r26w and r28v |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r26w); top **SIGNOFF OPEN**, 26 passed, open (listed) routing (5 wiring faults), slack (setup, one path) and electrical (slew); DRC, LVS, clocks, IR, bench, gatesim and mutants pass (run r28v, with `--record`) | runs r26w and r28v |
 
 ## Status
 
@@ -62,70 +63,87 @@ df94477, in which the ingress stamps a write when its last data flit
 transfers, so that a pause inside a write packet, which the host may make as
 long as it likes, does not count against the write's deadline.
 
-Where things stand (the run records "Run r27: the top routed with the
-quadrant branch balanced, and its threshold ECO", "Quadrant r26w signed off;
-the top's quadrant legs at global route" and "Runs r25 and r26: writes
-stamped at their last data flit" in `runs/` have the detail):
+Where things stand (the run records "Run r28: the top with the strip east
+of the keep-out closed below M6, and its threshold ECO with a clock trim",
+"Run r27: the top routed with the quadrant branch balanced, and its
+threshold ECO", "Quadrant r26w signed off; the top's quadrant legs at global
+route" and "Runs r25 and r26: writes stamped at their last data flit" in
+`runs/` have the detail):
 
 - The quadrant on the changed RTL is signed off: run r26 on the frozen
   outline, with its threshold ECO as variant r26w, is at **SIGNOFF PASS**
   with 27 checks passed in `f1`, `f2` and `shift`: setup +2.7 ps at f1/SS,
   hold +2.0 ps at FF, slew 309.3 ps, LCLK insertion 230.8 ps and skew
   33.6 ps, port-register skew 13.2 ps.
-- The top on that quadrant is run r27, routed to GDS with the quadrant
-  branch of the clock trunk balanced again on the global route (commit
-  b4ded7e): run r26's database up to its tree, experiment r26g's global
-  route, and detailed routing in 9,000 s at 12 threads (24 passes, peak
-  32.9 GB, 6 wiring violations). Its threshold ECO (`make javelin-eco-vt`,
-  41 swaps, every wire kept) gives variant r27v, which is signed off and
-  handed off.
-- Variant r27v's whole `signoff run` (`--record`): **SIGNOFF OPEN**, 27
-  checks passed, open only the listed routing and electrical items (the
-  record check does not apply to a run that records). Setup
-  and hold are met in every mode and corner (setup +8.8 ps at f1/SS, hold
-  +3.2 ps at shift/FF); DRC, LVS, clocks, IR drop (1.756% and 1.983%),
-  power, bench, gate-level simulation and mutants pass.
-- Listed misses of r27v, each in `signoff/pending` with its cause:
-  - slew over 320 ps at 29 pins at SS, worst 471.9 ps, and at 10 pins at
-    TT and FF. Ten are repeater inputs on nets that run about 153 um of M3
-    or M5 through the strip east of the keep-out, where the floorplan cuts
-    the rows, so no repeater can stand between; sign-off's extraction reads
-    those wires about 1.8 times slower than the global route's estimate on
-    which the repair judged them. The rest, up to 373 ps, are the
-    quadrants' band-facing outputs on M7 into the band's repeaters and
-    nets of the write path and crossbar lanes.
-  - 6 wiring faults left by detailed routing at the same places as in run
-    r26: two M2 and one M6 spacing violations to the keep-out's routing
-    obstruction at its west edge, and three M6 shorts at quadrant pins near
-    their edges.
-  - CCLK insertion from `cclk_b` 591.7 ps (f2) against 590 ps and skew
-    across the hierarchy 113.2 ps against 100 ps (`cclk_a` 589.8 ps): the
-    rebalance centres the quadrants' registers on the band's, which puts
-    the quadrants' latest registers about 30 ps later than in run r23,
-    while the band's earliest register (a crossbar lane's, 476.6 ps) stays.
-  - the clock-switch pulse at the quadrant pins: 554.5 ps at SS and 547.6
-    ps at FF against 555.6 ps (switches within 5.39 cycles). The bound
-    equals half the source period, so only a tree without any rise-to-fall
-    difference meets it.
-  - flat timing across the hierarchy: setup -54.9 ps at f1/SS on the four
-    quadrants' `scan_in[1]` paths into a scan input that f1 still times, and
-    hold -22.4 ps at shift/FF on 96 endpoints (`link0_ready`, `link1_ready`
-    and 94 vault bank-closed inputs of the quadrants, worst -11.2 ps), which
-    the top's own timing on the quadrant's views reads positive.
+- The top on that quadrant is run r28: run r26's database up to its tree,
+  then the global route of commit e18f028, which closes M2 to M5 over the
+  strip east of the keep-out (so that the nets that cross the strip take
+  M7) and balances the quadrant branch to put the quadrants' registers
+  20 ps ahead of the band's on its estimate, then detailed routing in 9,708 s
+  at 12 threads (24 passes, peak 30.7 GB, 5 wiring violations). Its
+  threshold ECO (`make javelin-eco-vt`, 52 swaps, every wire kept), which
+  now also trims the band's early clock leaves by threshold (commit
+  2d5c59f), gives variant r28v, the top that this sign-off covers;
+  `make handoff` has not run on it.
+- Variant r28v's whole `signoff run` (`--record`): **SIGNOFF OPEN**, 26
+  checks passed, open only the listed routing, slack and electrical items
+  (the record check does not apply to a run that records). Hold is met in
+  every mode and corner (+3.7 ps at shift/FF); DRC, LVS, clocks, IR drop
+  (1.761% and 1.993%), power, bench, gate-level simulation and mutants pass.
+- Listed misses of r28v, each in `signoff/pending` with its cause:
+  - setup -13.3 ps at f1/SS on one path, `u_core_reset/top_early_rst_n`
+    into quadrant 3's `core_rst_n` (quadrant 2's next), on SLVT cells
+    throughout. The quadrants' registers came 1 to 32 ps earlier than in
+    run r27v, which met the CCLK insertion (572.3 ps) and the skew across
+    the hierarchy (88.5 ps) and took as much from this reset path. Flat timing reads the same path at -4.9 ps.
+  - slew over 320 ps at 16 pins at SS, worst 382.4 ps, and one pin at TT
+    and FF. The worst is a repeater input at the end of a 153 um run over
+    the keep-out itself; the other 15 are the band's repeaters on the
+    quadrants' band-facing outputs in the band's west part. No pin on a net
+    through the strip is over the limit.
+  - 5 wiring faults left by detailed routing: two M2 and two M6 spacing
+    violations to the keep-out's routing obstruction at its west edge, and
+    one M6 short at quadrant 2's `vault0_bank_closed[10]` pin, the pin that
+    shorted in quadrants 0 and 2 in runs r26 and r27.
+  - the clock-switch pulse at the quadrant pins: 553.1 ps at SS and
+    543.8 ps at FF against 555.6 ps (switches within 5.37 cycles), below
+    run r27v's 554.5 and 547.6 ps and run r21's 554.2 and 544.4 ps. The
+    bound equals half the source period, so only a tree without any
+    rise-to-fall difference meets it.
+  - flat timing across the hierarchy: setup -55.6 ps at f1/SS on the four
+    quadrants' `scan_in[1]` paths into a scan input that f1 still times
+    (and -4.9 ps on the reset path above), and hold -24.3 ps at shift/FF on
+    55 endpoints (`link0_ready`, `link1_ready` and 53 vault bank-closed
+    inputs of quadrants 0 and 1, worst -9.1 ps), which the top's own timing
+    on the quadrant's views reads positive.
 - Against the top's last sign-off before the write-stamp change (run r23,
-  before its closing ECO), r27v is better in setup (+8.8 against -23.2 ps),
-  LVS (no short against one) and the clock switch (554.5 and 547.6 against
-  554.2 and 544.4 ps), and worse in slew (471.9 against 467.6 ps), wiring
-  faults (6 against 5), flat timing (-54.9 against -35.4 ps setup, -22.4
-  against -18.3 ps shift hold), CCLK insertion (591.7 against 559.3 ps)
-  and skew (113.2 against 90.2 ps).
+  before its closing ECO), as issue 29 asks: r28v is better in setup (-13.3
+  against -23.2 ps) and slew (382.4 against 467.6 ps), at r23's count of
+  wiring faults (5), has LVS without a short (r23 had one), meets the CCLK
+  insertion (572.3 ps, r23 559.3 ps) and the skew across the hierarchy
+  (88.5 ps, r23 90.2 ps), and keeps hold and IR drop. It is worse in the
+  clock-switch pulse (553.1 and 543.8 against 554.2 and 544.4 ps) and in
+  flat timing (-55.6 against -35.4 ps setup, -24.3 against -18.3 ps shift
+  hold). Against run r27v it is better in slew, wiring faults and the two
+  clock targets, and worse in setup (-13.3 against +8.8 ps), the
+  clock-switch pulse and flat timing.
+- Flat timing's misses have causes that this layout does not touch. At the
+  top on the quadrant's views no register of an LCLK is visible, so the
+  odd scan inputs' budgets count from the LCLK source where flat timing
+  counts them from a quadrant register 240 ps later; the top's repairs put
+  ten hold buffers on each, and flat timing reads their f1 setup 43 to
+  56 ps short. In shift, sclk reaches the link capture registers through
+  the quadrants' link clock muxes about 120 ps before the core trees, and
+  the port budgets of flat timing count from a quadrant's core register.
 - The wiring ECO (`make javelin-eco-reroute`, written for the strip nets and
   the wiring faults) has no routed result. On run r27 its detailed routing
   first stopped on a pin without an access point (DRT-1231) 30% into its
   first pass; a third attempt with that cell opened passed it, but left
   2,201 violations after its first pass (25 minutes at 14 threads) and about
   2,000 late in its second, and was stopped there. Each pass covers the
-  whole die. It is outside `make signoff` and CI, as at commit 764a3f1.
+  whole die. It is outside `make signoff` and CI, as at commit 764a3f1; run
+  r28 does not need it for the strip, since its global route keeps the
+  strip's nets on M7.
 - The routed ECO with new cells (`make javelin-eco`, with
   `make javelin-flat-lists`) is outside `make signoff` and CI, as at commit
   2877850; it was last run on run r23 (variant r23e), whose detailed routing
@@ -145,14 +163,15 @@ stamped at their last data flit" in `runs/` have the detail):
   sign-off about 33 minutes, the own scripts about an hour) it would take
   about 7.3 hours.
 
-What is open, in order: the strip east of the keep-out, where the slew
-misses start (repeaters there, or its nets on M7 before detailed routing),
-and the wiring faults at the keep-out's west edge and at the quadrant pins,
-both in the next layout of the top; the top's CCLK insertion and skew
-across the hierarchy with the branch balanced; the flat timing misses; a
-rehearsal of `make signoff` from a clean clone; the views' clock pin edge and
-shift-mode arcs; and the release (hand-off from a clean `make signoff`, tag
-v1.0).
+What is open, in order: the reset path into the quadrants (setup, one
+path) and the band's repeaters on the quadrants' band-facing outputs
+(slew), both in the next layout of the top; the wiring faults at the
+keep-out's west edge and at quadrant 2's pin; the odd scan inputs' port
+budgets at the top on the quadrant's views, and the shift-mode budgets,
+which flat timing reads short; the clock-switch pulse; a rehearsal of
+`make signoff` from a clean clone; the views' clock pin edge and
+shift-mode arcs; and the release (hand-off from a clean `make signoff`,
+tag v1.0).
 
 ## Using the repository
 

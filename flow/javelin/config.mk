@@ -96,7 +96,9 @@ export TRUNK_TOLERANCE ?= 12
 # strip east of the keep-out closed, -20 ps left setup at +16.8 ps after the
 # setup repair and 838 endpoints under the hold margin before the hold
 # repair; -35 ps (experiment r28b) put a buffer ahead of the band's feed
-# instead, and left -5.0 ps and 1,542.
+# instead, and left -5.0 ps and 1,542. At run r28v's sign-off the
+# quadrants' centre came +3.3 ps from the band's, and the CCLK insertion
+# (572.3 ps) and the skew across the hierarchy (88.5 ps) were met.
 export TRUNK_CENTRE_AIM ?= -20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl

@@ -910,14 +910,8 @@ proc trunk_rebalance_routed {tolerance rounds} {
   }
 
   # Then the quadrants' registers and the band's, centred on each other, or
-  # the quadrants' centre put TRUNK_CENTRE_AIM ps from the band's. This
-  # estimate reads the band's clock later than sign-off does, and by more
-  # than the quadrants': run r26g's last round read the quadrants' latest
-  # register at 627.2 ps and the band's earliest at 555.6 ps at SS, where
-  # sign-off of the same tree (run r27v) read 591.7 ps and 476.6 ps. Centred
-  # here, the quadrants therefore come about 43 ps late against the band at
-  # sign-off, and the skew across the hierarchy (113.2 ps) and the CCLK
-  # insertion (591.7 ps) missed their targets (100 and 590 ps).
+  # the quadrants' centre put TRUNK_CENTRE_AIM ps from the band's, since
+  # this estimate reads the band's clock later than sign-off does.
   set aim [expr {[info exists ::env(TRUNK_CENTRE_AIM)] ? $::env(TRUNK_CENTRE_AIM) : 0.0}]
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [trunk_measure global_routing] band_lo band_hi q_lo q_hi medians

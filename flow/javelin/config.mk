@@ -83,22 +83,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export TRUNK_TOLERANCE ?= 12
 # Where the balance on the global route puts the quadrants' registers'
 # centre against the band's, in ps of that route's estimate
-# (trunk_rebalance_routed in flow/javelin/clock_trunk.tcl). Run r27 was
-# centred there (-10.7 ps). Its sign-off read the quadrants' registers at
-# 497.2 to 589.8 ps at SS and the band's at 491.8 to 545.1 ps (2% to 98%;
-# run r27v, scripts/targets/clock_targets.tcl), a centre +25.0 ps from the
-# band's, so the quadrants came about 36 ps later against the band than the
-# estimate had them, and the CCLK insertion and the skew across the
-# hierarchy missed their targets. An aim of -20 ps leaves the branch one
-# inverter pair (about 15 ps) shorter than centring. Run r26, unbalanced,
-# had the quadrants about 80 ps ahead, and 2,098 endpoints into the band
-# missed the hold margin at FF. At the global route of run r28, with the
-# strip east of the keep-out closed, -20 ps left setup at +16.8 ps after the
-# setup repair and 838 endpoints under the hold margin before the hold
-# repair; -35 ps (experiment r28b) put a buffer ahead of the band's feed
-# instead, and left -5.0 ps and 1,542. At run r28v's sign-off the
-# quadrants' centre came +3.3 ps from the band's, and the CCLK insertion
-# (572.3 ps) and the skew across the hierarchy (88.5 ps) were met.
+# (trunk_rebalance_routed in flow/javelin/clock_trunk.tcl). The estimate
+# reads the band's clock later than sign-off does, so -20 ps comes out about
+# centred at sign-off.
 export TRUNK_CENTRE_AIM ?= -20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl

@@ -117,7 +117,7 @@ route" and "Runs r25 and r26: writes stamped at their last data flit" in
     inputs of quadrants 0 and 1, worst -9.1 ps), which the top's own timing
     on the quadrant's views reads positive.
 - Against the top's last sign-off before the write-stamp change (run r23,
-  before its closing ECO), as issue 29 asks: r28v is better in setup (-13.3
+  before its closing ECO): r28v is better in setup (-13.3
   against -23.2 ps) and slew (382.4 against 467.6 ps), at r23's count of
   wiring faults (5), has LVS without a short (r23 had one), meets the CCLK
   insertion (572.3 ps, r23 559.3 ps) and the skew across the hierarchy

@@ -33,7 +33,7 @@ flow_timed = start=$$(date +%s); $(1) && \
 .PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-abstract quadrant-check
 .PHONY: quadrant-cts quadrant-cts-views quadrant-grt quadrant-route quadrant-final quadrant-eco quadrant-eco-hold quadrant-views
 .PHONY: javelin-synth javelin-floorplan javelin-place javelin-check
-.PHONY: javelin-cts javelin-grt javelin-grt-flat javelin-route javelin-final javelin-eco javelin-eco-vt javelin-eco-reroute
+.PHONY: javelin-cts javelin-grt javelin-grt-flat javelin-route javelin-final javelin-eco javelin-eco-vt javelin-eco-reroute javelin-eco-port-guards javelin-pulse-steps
 .PHONY: flow-figures
 
 # Quadrant partition
@@ -280,14 +280,8 @@ javelin-eco:
 # can stand, are routed again with M2 to M5 closed over the strip, and the
 # nets of detailed routing's own violations are routed again
 # (flow/javelin/eco_reroute.tcl); no cell is added or moved. Then the final
-# database, parasitics and GDS, on which the threshold ECO below can run
-# (FLOW_VARIANT=$(FLOW_VARIANT)r). It is not part of make signoff: on run
-# r27 (variant r27r) its global route sent the ten strip nets to M7 and its
-# detailed routing stopped 30% into its first pass on a pin without an access
-# point (DRT-1231) of a flop that it had not opened. With that flop's nets
-# opened from the first attempt's log (JAVELIN_ECO_ACCESS_LOG), the third
-# attempt passed it, left 2,201 violations after its first pass (25 minutes at
-# 14 threads) and about 2,000 late in its second, and was stopped there.
+# database, parasitics and GDS (FLOW_VARIANT=$(FLOW_VARIANT)r). It is outside
+# make signoff, because its detailed routing has not converged.
 JAVELIN_ECO_REROUTE_VARIANT = $(FLOW_VARIANT)r
 JAVELIN_ECO_REROUTE_RESULTS = $(FLOW_BUILD)/javelin/results/asap7/javelin/$(JAVELIN_ECO_REROUTE_VARIANT)
 javelin-eco-reroute:
@@ -307,26 +301,32 @@ javelin-eco-reroute:
 # quadrant: flow/lib/eco_vt.tcl finds faster twins for setup and slew and
 # slower ones for hold in f1 against the final parasitics of the routed top,
 # flow/lib/eco_vt_apply.tcl applies them with every wire kept, and the final
-# step writes the database, parasitics and GDS. It needs no routing, where
-# the routed ECO above reroutes the whole die (26 to 33 minutes a pass on
-# run r23). The top's library already holds the SLVT cells (from the tree
-# on). The margins are the routed ECO's for setup, and for hold the 4 to
-# 6 ps by which flat timing reads hold worse than the views do. After its
-# repairs the session trims the band's early clock leaves by threshold
-# (flow/javelin/eco_clock_trim.tcl), for the skew across the hierarchy: on
-# variant r27v the trial took the band's earliest register from 517.1 to
-# 527.8 ps on the flow's extraction, 43 steps, slack unchanged.
-JAVELIN_ECO_VT_VARIANT = $(FLOW_VARIANT)v
+# step writes the database, parasitics and GDS. It needs no routing. The
+# top's library already holds the SLVT cells (from the tree on). The margins
+# are the routed ECO's for setup, and for hold the 4 to 6 ps by which flat
+# timing reads hold worse than the views do. After its repairs the session
+# trims the band's early clock leaves by threshold
+# (flow/javelin/eco_clock_trim.tcl), for the skew across the hierarchy,
+# and then trims the paths of the ports that flat timing reads otherwise
+# than the top's views do (flow/javelin/eco_port_trim.tcl): the odd scan
+# inputs faster within their hold margin, the link ready outputs slower
+# within their setup margin, and the sclk leg into quadrant 0 slower.
+JAVELIN_ECO_VT_VARIANT ?= $(FLOW_VARIANT)v
 JAVELIN_ECO_VT_RESULTS = $(FLOW_BUILD)/javelin/results/asap7/javelin/$(JAVELIN_ECO_VT_VARIANT)
 JAVELIN_ECO_VT_SETUP_MARGIN ?= 15
 JAVELIN_ECO_VT_HOLD_MARGIN ?= 6
+JAVELIN_ECO_FAST_INPUTS = scan_in[1] scan_in[3] scan_in[5] scan_in[7]
+JAVELIN_ECO_SLOW_OUTPUTS = link0_ready link1_ready link2_ready link3_ready
+JAVELIN_ECO_SHIFT_CELLS = sclk_u_quadrant0_0
 javelin-eco-vt:
 	@mkdir -p $(JAVELIN_ECO_VT_RESULTS)
 	@cp $(addprefix $(call flow_results,javelin)/,1_2_yosys.v 1_synth.sdc scan_chains.txt bumps.toml outline.txt) $(JAVELIN_ECO_VT_RESULTS)/
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),run FLOW_VARIANT=$(JAVELIN_ECO_VT_VARIANT) $(JAVELIN_TREE_VT) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt ECO_SOURCE=$(call flow_results,javelin) \
 	  ECO_SDC=$(CURDIR)/constraints/javelin_f1.sdc ECO_SETUP_MARGIN=$(JAVELIN_ECO_VT_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(JAVELIN_ECO_VT_HOLD_MARGIN) ECO_CLOCK_TRIM_TCL=$(CURDIR)/flow/javelin/eco_clock_trim.tcl),$@)
+	  ECO_HOLD_MARGIN=$(JAVELIN_ECO_VT_HOLD_MARGIN) ECO_CLOCK_TRIM_TCL=$(CURDIR)/flow/javelin/eco_clock_trim.tcl \
+	  ECO_PORT_TRIM_TCL=$(CURDIR)/flow/javelin/eco_port_trim.tcl ECO_PORT_FAST_INPUTS="$(JAVELIN_ECO_FAST_INPUTS)" \
+	  ECO_PORT_SLOW_OUTPUTS="$(JAVELIN_ECO_SLOW_OUTPUTS)" ECO_PORT_SHIFT_CELLS="$(JAVELIN_ECO_SHIFT_CELLS)"),$@)
 	@$(call flow_orfs,javelin,$(JAVELIN_SDC),run FLOW_VARIANT=$(JAVELIN_ECO_VT_VARIANT) $(JAVELIN_TREE_VT) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_9_eco_vt_apply ECO_SOURCE=$(call flow_results,javelin))
 	@klayout -zz -r flow/javelin/quadrant_gds.py -rd in_gds=$(FLOW_BUILD)/quadrant/results/asap7/quadrant/$(QUADRANT_VARIANT)/6_final.gds \
@@ -334,6 +334,29 @@ javelin-eco-vt:
 	@$(call flow_timed,$(call flow_orfs,javelin,$(JAVELIN_SDC),FLOW_VARIANT=$(JAVELIN_ECO_VT_VARIANT) $(JAVELIN_TREE_VT) do-finish do-gds),$@ final)
 	@klayout -zz -r flow/picture.py -rd level=javelin -rd results=$(JAVELIN_ECO_VT_RESULTS) \
 	  -rd gds=$(JAVELIN_ECO_VT_RESULTS)/6_final.gds -rd png=$(FLOW_BUILD)/javelin_eco_vt_final.png
+
+# The port trims' guards (flow/javelin/eco_port_trim_guards.tcl) on the
+# threshold ECO's variant: each bad list must stop the script
+javelin-eco-port-guards:
+	@$(call flow_orfs,javelin,$(JAVELIN_SDC),run FLOW_VARIANT=$(JAVELIN_ECO_VT_VARIANT) $(JAVELIN_TREE_VT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/javelin/eco_port_trim_guards.tcl RUN_LOG_NAME_STEM=5_9_eco_port_guards \
+	  GUARD_DIR=$(JAVELIN_ECO_VT_RESULTS))
+
+# The clock-switch pulse's threshold steps on the ECO's variant, each
+# measured alone at SS and at FF (flow/javelin/pulse_steps.tcl, a session a
+# corner), then the best set of them with their changes added
+# (flow/javelin/pulse_steps.py) against the lengthening that would reach
+# PULSE_NEED_SS and PULSE_NEED_FF ps
+PULSE_NEED_SS ?= 1.14
+PULSE_NEED_FF ?= 0.65
+javelin-pulse-steps:
+	@for corner in slow fast; do \
+	  $(call flow_orfs,javelin,$(JAVELIN_SDC),run FLOW_VARIANT=$(JAVELIN_ECO_VT_VARIANT) $(JAVELIN_TREE_VT) CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/javelin/pulse_steps.tcl RUN_LOG_NAME_STEM=5_9_pulse_steps_$$corner \
+	    PULSE_DIR=$(JAVELIN_ECO_VT_RESULTS)) > $(JAVELIN_ECO_VT_RESULTS)/pulse_steps_$$corner.log 2>&1 || exit 1; \
+	done
+	@python3 flow/javelin/pulse_steps.py $(JAVELIN_ECO_VT_RESULTS)/pulse_steps_slow.log $(JAVELIN_ECO_VT_RESULTS)/pulse_steps_fast.log \
+	  $(PULSE_NEED_SS) $(PULSE_NEED_FF)
 
 javelin-check:
 	@$(call flow_orfs,javelin,$(JAVELIN_SDC),run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_11_check $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB)))

@@ -9,10 +9,10 @@ javelin,core_area_um2,170695
 javelin,die_area_um2,171607
 javelin,excepted_endpoints,354
 javelin,exceptions,43
-javelin,hold_slack_ns,0.00374
+javelin,hold_slack_ns,0.003726
 javelin,max_delays_ns,0.5
 javelin,period_ns,1.1111
-javelin,power_mw,348.075
+javelin,power_mw,348.074
 javelin,setup_slack_ns,-0.013261
 javelin,synth_cells,57762
 javelin,timed_endpoints,96898

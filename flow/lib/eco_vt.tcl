@@ -237,6 +237,12 @@ if {[info exists ::env(ECO_CLOCK_TRIM_TCL)] && $::env(ECO_CLOCK_TRIM_TCL) != ""}
   source $::env(ECO_CLOCK_TRIM_TCL)
 }
 
+# A level's own threshold trims of named port paths, where one is named
+# (flow/javelin/eco_port_trim.tcl at the top); it uses the procedures above
+if {[info exists ::env(ECO_PORT_TRIM_TCL)] && $::env(ECO_PORT_TRIM_TCL) != ""} {
+  source $::env(ECO_PORT_TRIM_TCL)
+}
+
 global_route -end_incremental
 eco_report "after the repair"
 

@@ -8,15 +8,15 @@ streamed from 32 SRAM buffers. The die is four copies of the hardened partition
 `quadrant` and the top level `javelin`, closed in three modes (`f1`, `f2`,
 `shift`).
 
-![The routed top level of variant r28v: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r28v_javelin_routed.png)
+![The routed top level of variant r28w: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r28w_javelin_routed.png)
 
-The picture is the routed top of variant r28v (run r28 with its threshold
-ECO) on quadrant r26w, streamed to GDS, from the run record "Run r28: the
-top with the strip east of the keep-out closed below M6, and its threshold
-ECO with a clock trim" in `runs/`. The top's figures below come from that
-layout and its sign-off (flow of commit e18f028 for the global route, run
-r26's database up to its tree, threshold ECO of commit 2d5c59f) unless a
-row names another run.
+The picture is the routed top of variant r28w (run r28 with its threshold
+ECO) on quadrant r26w, streamed to GDS, from the run record "Variant r28w:
+run r28's threshold ECO with trims of the ports that flat timing reads
+short" in `runs/`. The top's figures below come from that layout and its
+sign-off (flow of commit e18f028 for the global route, run r26's database up
+to its tree, threshold ECO with the clock and port trims of the commit that
+adds that record) unless a row names another run.
 
 ## Targets and results
 
@@ -26,31 +26,31 @@ row names another run.
 | write acceptance, sustained | 800 permille | 900 | same |
 | vault issue, hot vault | 1000 permille | 1000 | same |
 | uncontended read latency, F1 | 16 core cycles | 10 (one more across the band, for the relays) | same |
-| bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant), with the paused write packet | top sign-off, run r28v; quadrant sign-off, run r26w |
-| line and branch coverage | 90% | 100% and 100% (top, run r28v; quadrant, run r26w) | each level's sign-off; in CI (`make ci`) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95% (28 of 30, 19 of 20, run r28v); quadrant 93% and 100% (run r26w) | each level's sign-off; in CI |
-| bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r26w and r28v |
+| bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant), with the paused write packet | top sign-off, variant r28w; quadrant sign-off, run r26w |
+| line and branch coverage | 90% | 100% and 100% (top, variant r28w; quadrant, run r26w) | each level's sign-off; in CI (`make ci`) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95% (28 of 30, 19 of 20, variant r28w); quadrant 93% and 100% (run r26w) | each level's sign-off; in CI |
+| bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r26w and r28w |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
 | clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit d912274 |
-| clock switch on the top netlist, steady pulse | 555.6 ps | listed miss: **553.1 ps** SS and **543.8 ps** FF, switches within 5.37 cycles of CCLK_B (run r28v); earlier layouts 554.5 and 547.6 ps (run r27v), 554.2 and 544.4 ps (run r21) | `tests/clock_switch/netlist.sh`, runs r28v, r27v and r21 |
+| clock switch on the top netlist, steady pulse | 555.6 ps | listed miss: **553.1 ps** SS and **543.8 ps** FF, switches within 5.37 cycles of CCLK_B (variant r28w, whose clock tree is r28v's); earlier layouts 554.5 and 547.6 ps (run r27v), 554.2 and 544.4 ps (run r21) | `tests/clock_switch/netlist.sh`, runs r28w, r27v and r21 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
-| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r26w, 69 s); top, all nine chains (run r28v, 312 s) | `tests/scan_shift/run.sh`, runs r26w and r28v |
-| four-state reset | no unknown control output | pass on RTL and both synthesized netlists (quadrant run r26, which r26w keeps; top run r27, whose synthesized netlist run r28 keeps, byte for byte) | `tests/four_state/run.sh`, runs r26 and r27 |
+| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r26w, 69 s); top, all nine chains (variant r28w, 354 s) | `tests/scan_shift/run.sh`, runs r26w and r28w |
+| four-state reset | no unknown control output | pass on RTL and both synthesized netlists (quadrant run r26, which r26w keeps; top run r27, whose synthesized netlist run r28 and its variants keep, byte for byte) | `tests/four_state/run.sh`, runs r26 and r27 |
 | quadrant size | 78,000 logic cells | 70,305 | quadrant sign-off, run r26w |
 | top size | 51,000 logic cells | 50,930 | `signoff run --only size`, run r7 netlist (same RTL and synthesis as r13) |
 | quadrant utilization | 58% | 62.0% routed (run r26w, sign-off); 58.0% target in the frozen core (run r26 floorplan); 58.2% placed (run r10) | quadrant sign-off; floorplan; `scripts/targets/layout_targets.tcl` (run r10) |
 | channels between quadrants | 12 um | 8.19 um | floorplan of run r10 |
-| SLVT share | 35% | quadrant 0 of 81,981 cells (run r26w); top 2.1% (1,618 of 76,142, run r28v); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r26w and r28v |
+| SLVT share | 35% | quadrant 0 of 81,981 cells (run r26w); top 2.1% (1,614 of 76,142, variant r28w); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r26w and r28w |
 | quadrant setup and hold, f1, f2, shift | met | met: setup +2.7 ps (f1 SS), hold +2.0 ps (shift FF), +6.2 ps (f1 and f2 FF); run r26v before its hold swaps: hold -2.1 ps on 1 endpoint | quadrant sign-off, runs r26w and r26v |
 | quadrant slew | 320 ps | met, worst 309.3 ps | quadrant sign-off (electrical), run r26w |
-| top setup and hold | met | listed miss in setup: **-13.3 ps** f1 SS on 1 endpoint (`u_core_reset/top_early_rst_n` into quadrant 3's `core_rst_n`), +120.4 ps in f2 and shift; hold met, +3.7 ps (shift FF), +6.1 ps (f1 and f2 FF) (run r28v); run r27v met setup at +8.8 ps, run r23 had -23.2 ps before its ECO | top sign-off, runs r28v, r27v and r23 |
-| flat timing across the hierarchy | met | listed misses (setup at SS and hold at FF in every mode; TT not run): setup **-55.6 ps** f1 SS on 6 endpoints (each quadrant's `scan_in[1]` into a scan input that f1 still times, and quadrant 3's `core_rst_n` at -4.9 ps), hold **-24.3 ps** shift FF on 55 (`link0_ready`, `link1_ready` and 53 vault bank-closed inputs, worst -9.1 ps), f1 and f2 hold met (+6.1 and +5.7 ps) (run r28v); run r27v had -54.9 ps on 4 and -22.4 ps on 96, run r23 -35.4 ps on 10 and -18.3 ps on 3 | `scripts/targets/flat_timing.tcl`, runs r28v, r27v and r23 |
-| top slew | 320 ps | listed miss: **382.4 ps** at 16 pins (SS), 371.0 and 365.4 ps at 1 pin (TT, FF), none of them through the strip east of the keep-out now (run r28v); run r27v had 471.9 ps at 29 pins, run r23 467.6 ps at 39 | top sign-off, runs r28v, r27v and r23 |
+| top setup and hold | met | listed miss in setup: **-13.3 ps** f1 SS on 1 endpoint (`u_core_reset/top_early_rst_n` into quadrant 3's `core_rst_n`), +120.4 ps in f2 and shift; hold met, +3.7 ps (shift FF), +6.1 ps (f1 and f2 FF) (variant r28w); run r27v met setup at +8.8 ps, run r23 had -23.2 ps before its ECO | top sign-off, runs r28w, r27v and r23 |
+| flat timing across the hierarchy | met | listed misses (setup at SS and hold at FF in every mode; TT not run): setup **-4.9 ps** f1 SS on 2 endpoints (quadrant 3's `core_rst_n` into two clock gates' enables, the reset path of the top's setup miss), hold **-4.8 ps** shift FF on 32 (vault bank-closed inputs of quadrants 0 and 1, and `link0_ready` at -3.3 ps), f1 and f2 hold met (+6.1 and +5.7 ps) (variant r28w); variant r28v, before the port trims, had -55.6 ps on 6 and -24.3 ps on 55, run r23 -35.4 ps on 10 and -18.3 ps on 3 | `scripts/targets/flat_timing.tcl`, runs r28w, r28v and r23 |
+| top slew | 320 ps | listed miss: **382.4 ps** at 16 pins (SS), 371.0 and 365.4 ps at 1 pin (TT, FF), none of them through the strip east of the keep-out now (variant r28w); run r27v had 471.9 ps at 29 pins, run r23 467.6 ps at 39 | top sign-off, runs r28w, r27v and r23 |
 | quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 282.3 ps, 65.3 ps | `scripts/targets/clock_targets.tcl`, run r26w routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 230.8 ps, 33.6 ps, the link capture registers included | same |
-| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | met: 570.1 ps from cclk_a (f1), 572.3 ps from cclk_b (f2), skew 88.5 ps (run r28v, after the clock trim); run r27v missed them at 589.8, 591.7 and 113.2 ps, run r23 had 559.3, 552.4 and 90.2 ps | `scripts/targets/clock_targets.tcl`, runs r28v, r27v and r23 |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26w); top 1.761% VDD, 1.993% VSS (run r28v); sum 2.047% and 2.298% (`ir_sum.py` on runs r26w and r28v); each SRAM at 7.98 mW as the locked limits count it | sign-off ir, `scripts/targets/ir_sum.py`, runs r26w and r28v |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r26w); top **SIGNOFF OPEN**, 26 passed, open (listed) routing (5 wiring faults), slack (setup, one path) and electrical (slew); DRC, LVS, clocks, IR, bench, gatesim and mutants pass (run r28v, with `--record`) | runs r26w and r28v |
+| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | met: 570.1 ps from cclk_a (f1), 572.3 ps from cclk_b (f2), skew 88.5 ps (variant r28w, after the clock trim); run r27v missed them at 589.8, 591.7 and 113.2 ps, run r23 had 559.3, 552.4 and 90.2 ps | `scripts/targets/clock_targets.tcl`, runs r28w, r27v and r23 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26w); top 1.761% VDD, 1.993% VSS (variant r28w); sum 2.047% and 2.298% (`ir_sum.py` on runs r26w and r28w); each SRAM at 7.98 mW as the locked limits count it | sign-off ir, `scripts/targets/ir_sum.py`, runs r26w and r28w |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r26w); top **SIGNOFF OPEN**, 26 passed, open (listed) routing (5 wiring faults), slack (setup, one path) and electrical (slew); DRC, LVS, clocks, IR, bench, gatesim and mutants pass (variant r28w, with `--record`) | runs r26w and r28w |
 
 ## Status
 
@@ -63,12 +63,13 @@ df94477, in which the ingress stamps a write when its last data flit
 transfers, so that a pause inside a write packet, which the host may make as
 long as it likes, does not count against the write's deadline.
 
-Where things stand (the run records "Run r28: the top with the strip east
-of the keep-out closed below M6, and its threshold ECO with a clock trim",
-"Run r27: the top routed with the quadrant branch balanced, and its
-threshold ECO", "Quadrant r26w signed off; the top's quadrant legs at global
-route" and "Runs r25 and r26: writes stamped at their last data flit" in
-`runs/` have the detail):
+Where things stand (the run records "Variant r28w: run r28's threshold ECO
+with trims of the ports that flat timing reads short", "Run r28: the top
+with the strip east of the keep-out closed below M6, and its threshold ECO
+with a clock trim", "Run r27: the top routed with the quadrant branch
+balanced, and its threshold ECO", "Quadrant r26w signed off; the top's
+quadrant legs at global route" and "Runs r25 and r26: writes stamped at
+their last data flit" in `runs/` have the detail):
 
 - The quadrant on the changed RTL is signed off: run r26 on the frozen
   outline, with its threshold ECO as variant r26w, is at **SIGNOFF PASS**
@@ -81,21 +82,29 @@ route" and "Runs r25 and r26: writes stamped at their last data flit" in
   M7) and balances the quadrant branch to put the quadrants' registers
   20 ps ahead of the band's on its estimate, then detailed routing in 9,708 s
   at 12 threads (24 passes, peak 30.7 GB, 5 wiring violations). Its
-  threshold ECO (`make javelin-eco-vt`, 52 swaps, every wire kept), which
-  now also trims the band's early clock leaves by threshold (commit
-  2d5c59f), gives variant r28v, the top that this sign-off covers;
-  `make handoff` has not run on it.
-- Variant r28v's whole `signoff run` (`--record`): **SIGNOFF OPEN**, 26
+  threshold ECO (`make javelin-eco-vt`, 92 swaps, every wire kept) repairs
+  setup, slew and hold, trims the band's early clock leaves, and trims the
+  paths of the ports that flat timing reads otherwise than the top's views
+  do: the odd scan inputs' hold buffers faster within their hold margin,
+  the link ready outputs' buffers slower within their setup margin, and
+  the sclk leg into quadrant 0 slower (`flow/javelin/eco_port_trim.tcl`).
+  It gives variant r28w, the top that this sign-off covers. Variant r28v
+  was the same ECO without the port trims.
+- Variant r28w's whole `signoff run` (`--record`): **SIGNOFF OPEN**, 26
   checks passed, open only the listed routing, slack and electrical items
   (the record check does not apply to a run that records). Hold is met in
   every mode and corner (+3.7 ps at shift/FF); DRC, LVS, clocks, IR drop
   (1.761% and 1.993%), power, bench, gate-level simulation and mutants pass.
-- Listed misses of r28v, each in `signoff/pending` with its cause:
+  `make handoff` has run on it, with r28w's open items and pending rows in
+  its manifest.
+- Listed misses of r28w, each in `signoff/pending` with its cause:
   - setup -13.3 ps at f1/SS on one path, `u_core_reset/top_early_rst_n`
     into quadrant 3's `core_rst_n` (quadrant 2's next), on SLVT cells
-    throughout. The quadrants' registers came 1 to 32 ps earlier than in
-    run r27v, which met the CCLK insertion (572.3 ps) and the skew across
-    the hierarchy (88.5 ps) and took as much from this reset path. Flat timing reads the same path at -4.9 ps.
+    throughout, launched on SLVT clock cells and captured behind quadrant
+    3's pin stage, which is RVT already, so no threshold step mends it. The
+    quadrants' registers came 1 to 32 ps earlier than in run r27v, which
+    met the CCLK insertion (572.3 ps) and the skew across the hierarchy
+    (88.5 ps) and took as much from this reset path.
   - slew over 320 ps at 16 pins at SS, worst 382.4 ps, and one pin at TT
     and FF. The worst is a repeater input at the end of a 153 um run over
     the keep-out itself; the other 15 are the band's repeaters on the
@@ -109,32 +118,38 @@ route" and "Runs r25 and r26: writes stamped at their last data flit" in
     543.8 ps at FF against 555.6 ps (switches within 5.37 cycles), below
     run r27v's 554.5 and 547.6 ps and run r21's 554.2 and 544.4 ps. The
     bound equals half the source period, so only a tree without any
-    rise-to-fall difference meets it.
-  - flat timing across the hierarchy: setup -55.6 ps at f1/SS on the four
-    quadrants' `scan_in[1]` paths into a scan input that f1 still times
-    (and -4.9 ps on the reset path above), and hold -24.3 ps at shift/FF on
-    55 endpoints (`link0_ready`, `link1_ready` and 53 vault bank-closed
-    inputs of quadrants 0 and 1, worst -9.1 ps), which the top's own timing
-    on the quadrant's views reads positive.
+    rise-to-fall difference meets it. Each threshold step of the ten
+    cells that the four quadrant pins share was measured alone at SS and
+    FF; with their changes added, no set of them lengthens the pulse at
+    both corners to run r21's figures (the best reaches +0.9 ps at SS and
+    +0.3 ps at FF, where +1.1 and +0.6 ps are needed), so the pulse needs
+    a change of the trunk's cells.
+  - flat timing across the hierarchy: setup -4.9 ps at f1/SS on the reset
+    path above (two clock gates' enables in quadrant 3), and hold -4.8 ps
+    at shift/FF on 32 endpoints (vault bank-closed inputs of quadrants 0
+    and 1, each behind one RVT input buffer, and `link0_ready` at
+    -3.3 ps), which the top's own timing on the quadrant's views reads
+    positive.
 - Against the top's last sign-off before the write-stamp change (run r23,
-  before its closing ECO): r28v is better in setup (-13.3
-  against -23.2 ps) and slew (382.4 against 467.6 ps), at r23's count of
+  before its closing ECO): r28w is better in setup (-13.3 against
+  -23.2 ps), slew (382.4 against 467.6 ps) and flat timing (-4.9 against
+  -35.4 ps setup, -4.8 against -18.3 ps shift hold), at r23's count of
   wiring faults (5), has LVS without a short (r23 had one), meets the CCLK
   insertion (572.3 ps, r23 559.3 ps) and the skew across the hierarchy
   (88.5 ps, r23 90.2 ps), and keeps hold and IR drop. It is worse in the
-  clock-switch pulse (553.1 and 543.8 against 554.2 and 544.4 ps) and in
-  flat timing (-55.6 against -35.4 ps setup, -24.3 against -18.3 ps shift
-  hold). Against run r27v it is better in slew, wiring faults and the two
-  clock targets, and worse in setup (-13.3 against +8.8 ps), the
-  clock-switch pulse and flat timing.
-- Flat timing's misses have causes that this layout does not touch. At the
-  top on the quadrant's views no register of an LCLK is visible, so the
-  odd scan inputs' budgets count from the LCLK source where flat timing
-  counts them from a quadrant register 240 ps later; the top's repairs put
-  ten hold buffers on each, and flat timing reads their f1 setup 43 to
-  56 ps short. In shift, sclk reaches the link capture registers through
-  the quadrants' link clock muxes about 120 ps before the core trees, and
-  the port budgets of flat timing count from a quadrant's core register.
+  clock-switch pulse (553.1 and 543.8 against 554.2 and 544.4 ps). Against
+  run r27v it is better in slew, wiring faults, flat timing and the two
+  clock targets, and worse in setup (-13.3 against +8.8 ps) and the
+  clock-switch pulse.
+- Flat timing counts a port's budget from the registers of both levels,
+  the top on the quadrant's views from its own alone. At the top no LCLK
+  register is visible, so the odd scan inputs' budgets count from the LCLK
+  source, 240 ps before the quadrant register from which flat timing counts
+  them, and the top's hold repair put ten buffers on each; the port trims
+  make those buffers faster as far as the top's own hold allows, which took
+  flat f1 setup there from -55.6 to over 0 ps. In shift, sclk reaches the
+  link capture registers through the quadrants' link clock muxes ahead of
+  the core trees, where flat timing counts the port budgets from.
 - The wiring ECO (`make javelin-eco-reroute`, written for the strip nets and
   the wiring faults) has no routed result. On run r27 its detailed routing
   first stopped on a pin without an access point (DRT-1231) 30% into its
@@ -164,11 +179,11 @@ route" and "Runs r25 and r26: writes stamped at their last data flit" in
   about 7.3 hours.
 
 What is open, in order: the reset path into the quadrants (setup, one
-path) and the band's repeaters on the quadrants' band-facing outputs
-(slew), both in the next layout of the top; the wiring faults at the
-keep-out's west edge and at quadrant 2's pin; the odd scan inputs' port
-budgets at the top on the quadrant's views, and the shift-mode budgets,
-which flat timing reads short; the clock-switch pulse; a rehearsal of
+path, and flat setup on it) and the band's repeaters on the quadrants'
+band-facing outputs (slew), both in the next layout of the top; the
+clock-switch pulse, which needs a change of the trunk's cells; the wiring
+faults at the keep-out's west edge and at quadrant 2's pin; the vault
+bank-closed inputs that flat timing reads short in shift; a rehearsal of
 `make signoff` from a clean clone; the views' clock pin edge and
 shift-mode arcs; and the release (hand-off from a clean `make signoff`,
 tag v1.0).
@@ -190,7 +205,8 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 | `make quadrant-eco-hold` | a routed ECO for the quadrant's hold misses that thresholds can't mend (outside `make signoff` and CI; over 20 GB; not needed by run r26w; kept as at commit c811e35, last run on quadrant r10 as run r10e1 and not run since) |
 | `make signoff` | every level from a clean checkout to GDS, the top's threshold ECO (`make javelin-eco-vt`), `signoff run` on the quadrant and on the ECO's top, the hand-off views and the project's own scripts (hours; not yet rehearsed) |
 | `make javelin-grt-flat JAVELIN_GRT_FLAT=1` | flat timing's fixes on the top's global route, before detailed routing (`flow/javelin/grt_flat.tcl`): the global route's netlist and parasitics timed flat with the quadrant's, the swaps of `flow/javelin/flat_sizing.tcl` and buffers ahead of flat hold misses applied in a session of their own, and the global route made again; `make javelin-route` runs it first. Off by default until a routed run shows whether its global route's hold figures hold (run r23) |
-| `make javelin-eco-vt` | the top's closing ECO on its routed database by threshold swaps (faster twins for setup and slew, slower ones for hold, every wire kept), then its final database, GDS and parasitics, as variant `<run>v` |
+| `make javelin-eco-vt` | the top's closing ECO on its routed database by threshold swaps (faster twins for setup and slew, slower ones for hold, every wire kept), then the band's clock trim and the port trims for flat timing, then its final database, GDS and parasitics, as variant `<run>v` (`JAVELIN_ECO_VT_VARIANT` names another: r28w is `make javelin-eco-vt FLOW_VARIANT=r28 JAVELIN_ECO_VT_VARIANT=r28w QUADRANT_VARIANT=r26w`) |
+| `make javelin-eco-port-guards` | the port trims' guards on the ECO's variant: each bad list must stop the script (an ORFS session on its final database) |
 | `make javelin-eco-reroute` | a wiring ECO on the routed top: the slew violators' nets through the strip east of the keep-out routed again with M2 to M5 closed over the strip, and the nets of detailed routing's violations routed again (outside `make signoff` and CI; on run r27 its detailed routing stopped on DRT-1231, then was not converging, about 2,000 violations in its second pass; no routed result) |
 | `make javelin-eco` | a routed ECO with new cells on the routed top, from a sign-off folder (`JAVELIN_ECO_SIGNOFF`), with flat timing's swaps and hold pins where given; `ECO_DRY_RUN=1` on the ORFS run writes the edits without routing (outside `make signoff` and CI, as at commit 2877850; last run on run r23, where its detailed routing stopped on DRT-1231) |
 | `make handoff` | the views for top-level integration in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF and constraints |

@@ -166,3 +166,61 @@ now timing hold at SS, TT and FF and reading the SPEF in full, measured
 notes now say to read the SPEF in full. The flat setup at f1/SS also
 differs (-57.6 ps reduced, -133.5 ps in full); that difference was not
 traced.
+
+Third round, on variant r28w's hand-off
+---------------------------------------
+
+``make handoff`` wrote 26 views from top variant r28w and quadrant r26w
+(MANIFEST at commit 49ad60a, clean), and the trial ran on them at SS only
+(``THREADS=6 CORNERS=slow``, 1,285 s). Worst slack in ps, failing endpoints
+in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - quadrant netlist setup, hold
+     - top on the view, setup, hold
+     - top flat (SPEF reduced), setup, hold
+     - unconstrained (quadrant, view, flat)
+   * - f1
+     - +2.7, +21.6
+     - -13.3 (1), +25.3
+     - +16.3, -47.5 (24)
+     - 0, 0, 0
+   * - f2
+     - +238.6, +21.6
+     - +120.4, +25.3
+     - +121.4, -49.3 (24)
+     - 0, 0, 0
+   * - shift
+     - +398.5, +27.9
+     - +120.4, +36.3
+     - +121.4, -65.7 (24)
+     - 14,885, 11,035, 75,483
+
+The quadrant alone reproduces its sign-off at f1/SS (+2.7 ps), and the view
+the top's (-13.3 ps on the reset path into quadrant 3). The flat hold misses at SS come from the trial's reduced
+SPEF, as in the second round; the project's flat script, which reads it in
+full, meets hold at SS in every mode on r28w (+21.6 ps and more).
+
+The trial failed on five items:
+
+- ``layout_quadrant: metal_outside_obstruction is 428``. The quadrant's edge
+  abstract leaves M6 open in 0.5 um strips along the west and east edges,
+  where each M6 pin shape covers its own net's wiring. A KLayout session on
+  the hand-off's ``quadrant.gds`` and ``quadrant.lef`` found all 428 pieces
+  (4.558 um2) inside the LEF's M6 pin shapes and none outside them, so the
+  check counted the pins that a router is meant to reach. ``layout.py`` now
+  counts drawn metal outside both the obstructions and the pin shapes of its
+  layer. Run alone on the same views it gives 0, and 1 with the M6 shapes of
+  the ``lclk`` pin taken out of a copy of the LEF.
+- ``unconstrained_endpoints`` in shift: 11,035 on the top's views and
+  75,483 flat (the second round had 11,035 and 75,487), and 14,885 on the
+  quadrant's netlist, among them outputs such as ``desc_out_data``,
+  ``wflit_out_data`` and ``scan_out[1]``. The second round traced the top's
+  to the link-side registers, whose link clocks the shift constraints hold
+  low. The quadrant's were not traced; sign-off's constrained check passes on
+  the quadrant in shift. They stay listed.
+
+The trial was not run again after the change to ``layout.py``.

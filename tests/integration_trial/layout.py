@@ -19,7 +19,7 @@ def record(key, value):
 
 
 def lef_macro(path, macro):
-    # Return the macro's size and its obstruction boxes by layer, in microns
+    # Return the macro's size and its obstruction and pin boxes by layer, in microns
     text = open(path).read()
     found = re.search(rf"^MACRO {macro}\s*$(.*?)^END {macro}\s*$", text, re.S | re.M)
     if not found:
@@ -36,7 +36,16 @@ def lef_macro(path, macro):
                 layer = words[1]
             elif words[:1] == ["RECT"]:
                 boxes.setdefault(layer, []).append(db.DBox(*map(float, words[1:5])))
-    return width, height, boxes
+    pins = {}
+    for port in re.finditer(r"^\s*PORT\s*$(.*?)^\s*END\s*$", body, re.S | re.M):
+        layer = None
+        for line in port.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                pins.setdefault(layer, []).append(db.DBox(*map(float, words[1:5])))
+    return width, height, boxes, pins
 
 
 def multiplicities(layout, top):
@@ -155,18 +164,19 @@ for cell_name in differing[:4]:
 
 # Compare the outline with the abstract
 if "lef" in arguments:
-    width, height, obstructions = lef_macro(arguments["lef"], name)
+    width, height, obstructions, pins = lef_macro(arguments["lef"], name)
     record("lef_size", f"{width:.3f}x{height:.3f}")
     record("size_matches_lef", int(abs(box.width() - width) < 0.001 and abs(box.height() - height) < 0.001))
 
-    # Count drawn metal outside the abstract's obstructions, where a router may go
+    # Count drawn metal outside the abstract's obstructions and pins, where a
+    # router may take another net; a pin's own shapes are meant to be reached
     outline = db.Region(db.DBox(0, 0, width, height).to_itype(layout.dbu))
     open_total = 0
     for label in sorted(obstructions):
         if not re.fullmatch(r"M\d", label):
             continue
         covered = db.Region()
-        for rectangle in obstructions[label]:
+        for rectangle in obstructions[label] + pins.get(label, []):
             covered.insert(rectangle.to_itype(layout.dbu))
         uncovered = outline - covered
         found = 0

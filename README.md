@@ -96,7 +96,11 @@ their last data flit" in `runs/` have the detail):
   every mode and corner (+3.7 ps at shift/FF); DRC, LVS, clocks, IR drop
   (1.761% and 1.993%), power, bench, gate-level simulation and mutants pass.
   `make handoff` has run on it, with r28w's open items and pending rows in
-  its manifest.
+  its manifest. The hand-off trial on those views at SS (its third round, in
+  the run record "Integration trial of the hand-off views (first round)")
+  reproduces both levels' sign-off setup at f1/SS. Its plain sessions read
+  unconstrained endpoints in shift (14,885 on the quadrant's netlist, 11,035
+  on the top's views), and the quadrant's were not traced.
 - Listed misses of r28w, each in `signoff/pending` with its cause:
   - setup -13.3 ps at f1/SS on one path, `u_core_reset/top_early_rst_n`
     into quadrant 3's `core_rst_n` (quadrant 2's next), on SLVT cells
@@ -185,7 +189,8 @@ clock-switch pulse, which needs a change of the trunk's cells; the wiring
 faults at the keep-out's west edge and at quadrant 2's pin; the vault
 bank-closed inputs that flat timing reads short in shift; a rehearsal of
 `make signoff` from a clean clone; the views' clock pin edge and
-shift-mode arcs; and the release (hand-off from a clean `make signoff`,
+shift-mode arcs, and the unconstrained endpoints in shift of the hand-off
+trial; and the release (hand-off from a clean `make signoff`,
 tag v1.0).
 
 ## Using the repository

@@ -309,14 +309,15 @@ javelin-eco-reroute:
 # (flow/javelin/eco_clock_trim.tcl), for the skew across the hierarchy,
 # and then trims the paths of the ports that flat timing reads otherwise
 # than the top's views do (flow/javelin/eco_port_trim.tcl): the odd scan
-# inputs faster within their hold margin, the link ready outputs slower
-# within their setup margin, and the sclk leg into quadrant 0 slower.
+# inputs faster within their hold margin, the link ready and odd scan
+# outputs slower within their setup margin, and the sclk leg into quadrant
+# 0 slower.
 JAVELIN_ECO_VT_VARIANT ?= $(FLOW_VARIANT)v
 JAVELIN_ECO_VT_RESULTS = $(FLOW_BUILD)/javelin/results/asap7/javelin/$(JAVELIN_ECO_VT_VARIANT)
 JAVELIN_ECO_VT_SETUP_MARGIN ?= 15
 JAVELIN_ECO_VT_HOLD_MARGIN ?= 6
 JAVELIN_ECO_FAST_INPUTS = scan_in[1] scan_in[3] scan_in[5] scan_in[7]
-JAVELIN_ECO_SLOW_OUTPUTS = link0_ready link1_ready link2_ready link3_ready
+JAVELIN_ECO_SLOW_OUTPUTS = link0_ready link1_ready link2_ready link3_ready scan_out[1] scan_out[3] scan_out[5] scan_out[7]
 JAVELIN_ECO_SHIFT_CELLS = sclk_u_quadrant0_0
 javelin-eco-vt:
 	@mkdir -p $(JAVELIN_ECO_VT_RESULTS)

@@ -18,13 +18,14 @@
 #   at a time in path order, while the port's hold slack at the top, at
 #   every loaded corner, stays at or over the hold margin. Flat timing reads
 #   that hold about 240 ps better than the top does.
-# - ECO_PORT_SLOW_OUTPUTS, the link ready outputs. In shift the link
-#   registers take sclk through the quadrant's link clock mux, about 120 ps
-#   before the core registers from which flat timing counts the port's
-#   budget, and the top's views cannot time them in shift at all. Each top
-#   cell on the path from the quadrant to the port takes its slower twin
-#   (SLVT to LVT to RVT) while the port's f1 setup slack stays at or over
-#   the setup margin. That adds hold at the port in shift.
+# - ECO_PORT_SLOW_OUTPUTS, the link ready outputs and the odd scan outputs.
+#   In shift the link registers, the last of each odd chain among them, take
+#   sclk through the quadrant's link clock mux, about 120 ps before the core
+#   registers from which flat timing counts the port's budget, and the top's
+#   views cannot time them in shift at all. Each top cell on the path from
+#   the quadrant to the port takes its slower twin (SLVT to LVT to RVT)
+#   while the port's f1 setup slack stays at or over the setup margin. That
+#   adds hold at the port in shift.
 # - ECO_PORT_SHIFT_CELLS, cells that carry only the scan clock: each takes its
 #   slowest twin (RVT). The sclk leg into quadrant 0 is the shortest of the
 #   four, one buffer against two to five, and brings sclk to that quadrant's

@@ -203,6 +203,26 @@ if {$bare > 0} {
   stop "$bare loaded nets have no parasitics at $corner"
 }
 
+# Open every clock gate in shift. Scan enable holds each gate's SE at 1 there,
+# and the timer passes no clock edge through a gate whose SE is held at 1, so
+# without this every register behind a gate goes untimed in shift. SE at 0
+# lets the edge through, and the gates' enables, which shift does not use,
+# are left untimed.
+if {$mode == "shift"} {
+  set gate_tests {}
+  set gate_enables {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_tests {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    lappend gate_enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  }
+  if {$gate_tests == {} || [llength $gate_tests] != [llength $gate_enables]} {
+    stop "shift: found [llength $gate_tests] clock gate SE pins and [llength $gate_enables] enables"
+  }
+  set_case_analysis 0 $gate_tests
+  set_false_path -to $gate_enables
+  puts "flat: shift holds the SE pins of [llength $gate_tests] clock gates at 0 and leaves their enables untimed"
+}
+
 # Read the mode's constraints in this session alone, as sign-off does. The
 # SDC helper that places the port budgets walks every path at each register
 # clock pin and looks its clock up in the current mode, so with a second mode
@@ -262,6 +282,13 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_propagated_clock [all_clocks]
+
+# Count the endpoints that no check reaches
+set unconstrained 0
+foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  regexp {(\d+)} [lindex $error 0] -> unconstrained
+}
+puts "flat: $unconstrained unconstrained endpoints in $mode at $corner"
 
 # Time recovery, removal and clock gating as well, as sign-off does
 sta::set_recovery_removal_checks_enabled 1

@@ -96,16 +96,19 @@ First review
        pulse; a residual from the tree alone is a listed miss with its figure.
      - Clock-switch simulation on RTL and on the routed netlist with SDF.
        The RTL simulation passes (shortest pulse 555.556 ps, longest switch
-       5.19 cycles at commit 18d4d24, again at commit d912274). On the
+       5.30 cycles over six seeds at commit 3e095e1). On the
        netlist with SDF the shortest steady pulse at a quadrant ``cclk`` was
        514.2 ps at SS and 521.5 ps at FF in run r5 (the tree builder's buffer
        tree, placement parasitics) and 541.0 and 537.0 ps routed in run r14.
        The bound equals half the source period, so only a tree with no
        rise-to-fall difference meets it. The trunk's inverter pairs gave
        546.9 and 541.4 ps (run r15g), and RVT pin inverters 550.8 and
-       548.7 ps (run r16), both at global route: three attempts, a listed
-       miss of 6.8 ps. Every stage's threshold moves SS about twice as far as
-       FF, so no choice cancels both corners.
+       548.7 ps (run r16), both at global route: three attempts. The top of
+       variant r28w, routed, gives 553.1 ps at SS and 543.8 ps at FF, a
+       listed miss. Each threshold step of the ten trunk cells that the
+       quadrant pins share was measured alone at both corners, and no set of
+       them lengthens the pulse at both enough to reach run r21's 554.2 and
+       544.4 ps, so the residual needs a change of the trunk's cells.
    * - R9
      - The 32 SRAMs draw 96 mW in the band's west part; at a 40 um bump pitch
        the drop is 3 to 6%.

@@ -14,15 +14,17 @@ ports and registers as the links and vault controllers see them are in the
 Javelin-ARB interface, and the design behind them is in the Javelin-ARB
 specification.
 
-The top is not signed off. The quadrant on the current RTL (run r26w,
-writes stamped at their last data flit, with its hold ECO) is at SIGNOFF
-PASS. The views below come from the hand-off of top run r20, on the
-project's own clock trunk and on quadrant r15v, which failed sign-off with 21
-checks passed. Its misses are listed in the
-README and under "What is not checked or rests on estimates" below. Every measured figure on this page names the run
-that made it. A figure is marked as an estimate where it comes from global
-routing or the tree step, or where it rests on the SRAM's typical-only view
-or on a partition's abstract.
+The top is not signed off. The views below come from the hand-off of top
+variant r28x on quadrant r26w. Variant r28x is run r28, routed on the
+project's own clock trunk, with its threshold ECO, clock trim and port trims.
+It gives SIGNOFF OPEN with 26 checks passed, and its open items are listed in
+the manifest, in the README and under "What is not checked or rests on
+estimates" below. Quadrant r26w, on the current RTL (writes stamped at their
+last data flit, with its hold ECO), is at SIGNOFF PASS with 27 checks passed.
+Every measured figure on this page names the run that made it. A figure is
+marked as an estimate where it comes from global routing or the tree step,
+or where it rests on the SRAM's typical-only view or on a partition's
+abstract.
 
 Hand-off views
 --------------
@@ -37,13 +39,19 @@ and each pending row of that level is copied into the manifest. ``MANIFEST.txt``
 then gives each level's verdict and lists every file with its size, SHA-1 and
 source, and the commit of the checkout.
 
-The run and commit columns below give the views of run r20's hand-off,
-written at commit 9eb28e3 with the run's records not yet committed. Check
-them against ``MANIFEST.txt`` of the views that you receive.
+The run and commit columns below give the views of variant r28x's hand-off,
+which ``make handoff`` wrote at commit 611ed15, with the variant's records
+not yet committed. The
+commit column names the commit whose script wrote each level's final
+database. The quadrant's is run r26 (flow of commit 3f8f297) through its
+threshold ECO of commit 4c3552f. The top's is run r28, which took run r26's
+top database up to its clock tree (flow of commit 4c3552f) and was routed by
+the flow of commit e18f028, through the threshold ECO of commit 611ed15.
+Check them against ``MANIFEST.txt`` of the views that you receive.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 26 9 9
+   :widths: 22 32 24 10 12
 
    * - file
      - what it is
@@ -53,14 +61,14 @@ them against ``MANIFEST.txt`` of the views that you receive.
    * - ``quadrant.gds``
      - quadrant layout
      - the quadrant's final GDS
-     - r15v
-     - b0392f9
+     - r26w
+     - 4c3552f
    * - ``javelin.gds``
      - die layout, with the four quadrant copies merged in and the 32 SRAMs
        as empty cells
      - the top's final GDS
-     - r20, on quadrant r15v
-     - bf473ad
+     - r28x, on quadrant r26w
+     - 611ed15
    * - ``quadrant.lef``
      - quadrant abstract, signal pins on M4, M5 and M6, supply pins on M6,
        M1 to M5 obstructed, M6 obstructed but for 0.5 um strips along the
@@ -69,68 +77,69 @@ them against ``MANIFEST.txt`` of the views that you receive.
        the release's views are written so)
      - ``write_abstract_lef`` on the quadrant's final database, then
        ``flow/quadrant/edge_abstract.py``
-     - r15v
-     - b0392f9
+     - r26w
+     - 4c3552f
    * - ``quadrant_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - quadrant timing view at SS, TT and FF, mode F1; from commit dfb1358
        its setup and hold checks carry the 5% OCV derate, and each setup
        check is a table over the data pin's transition (10 to 320 ps)
      - ``write_timing_model`` on the quadrant's final database with the
        flow's own parasitics, then ``flow/quadrant/derate_view.tcl``
-     - r15v
-     - b0392f9
+     - r26w
+     - 4c3552f
    * - ``javelin.lef``
      - die abstract, signal pins on the edges, supply pins up to M9, M1 to
        M9 obstructed
      - ``write_abstract_lef`` on the top's final database, at hand-off
-     - r20
-     - bf473ad, written at 9eb28e3
+     - r28x
+     - 611ed15
    * - ``javelin_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - die timing view at SS, TT and FF, mode F1, with the quadrants by
        their Liberty views
      - ``write_timing_model`` on the top's final database with sign-off's
        parasitics, at hand-off
-     - r20, on quadrant r15v
-     - bf473ad, written at 9eb28e3
+     - r28x, on quadrant r26w
+     - 611ed15
    * - ``quadrant.v``, ``javelin.v``
      - routed netlists without supplies, the top with ``quadrant`` and
        ``fakeregfile_128x64`` as cells
      - each level's final netlist
-     - r15v, r20
-     - b0392f9, bf473ad
+     - r26w, r28x
+     - 4c3552f, 611ed15
    * - ``quadrant_lvs.v``, ``javelin_lvs.v``
      - netlists with supplies for LVS, without taps, fillers and decaps
-     - ``write_verilog -include_pwr_gnd`` on each final database
-     - r15v, r20
-     - b0392f9, bf473ad
+     - ``write_verilog -include_pwr_gnd`` on each final database, at
+       hand-off
+     - r26w, r28x
+     - 4c3552f, 611ed15
    * - ``quadrant_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - quadrant parasitics
      - sign-off's extraction
-     - r15v
-     - b0392f9
+     - r26w
+     - 4c3552f
    * - ``javelin_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - top parasitics, quadrants excluded
      - sign-off's extraction
-     - r20
-     - bf473ad
+     - r28x
+     - 611ed15
    * - ``quadrant_f1.sdc``, ``_f2.sdc``, ``_shift.sdc``
      - quadrant constraints of each mode
      - the constraints of the checkout, with the sourced clock arrival
        procedures in place
      - none
-     - 9eb28e3
+     - 611ed15
    * - ``javelin_f1.sdc``, ``_f2.sdc``, ``_shift.sdc``
      - die constraints of each mode
      - the constraints of the checkout, with the sourced clock arrival
        procedures in place
      - none
-     - 9eb28e3
+     - 611ed15
    * - ``MANIFEST.txt``
      - each level's sign-off verdict with its open items, and the size,
        SHA-1 and source of every file, and the checkout's commit
      - ``make handoff``
      -
-     - 9eb28e3, with local changes to the run's records
+     - 611ed15, with local changes to the variant's records
 
 Each Liberty view was written in a session with only its own corner loaded. The
 session read the level's F1 constraints with ``set_driving_cell`` ignored. No
@@ -154,7 +163,7 @@ the top, are therefore estimates. The 32 SRAM cells in ``javelin.gds`` are
 empty, and you must merge the memory's own layout into them.
 
 Read a top only with the quadrant views of the run that the top was built
-on. The top of run r20 was built on quadrant r15v, the one in the table.
+on. The top of variant r28x was built on quadrant r26w, the one in the table.
 Tops before commit bbfc18f, such as run r14, have 64 command bits on each
 quadrant's vault port and link only with the quadrant views of run r10v.
 
@@ -179,7 +188,10 @@ LEF and the quadrant's abstract, and then the top's netlist:
    link_design javelin
 
 To place the whole block in your own floorplan, read the technology LEF and
-``javelin.lef`` alone. The die abstract is 338.256 x 507.330 um.
+``javelin.lef`` alone. The die abstract is 338.256 x 507.330 um. Its
+obstructions leave a 0.517 um strip along the north edge open (variant
+r28x), and those of ``quadrant.lef`` a 0.373 um strip along its south edge
+(run r26w), as the hand-off trial found.
 
 Timing in OpenSTA
 ~~~~~~~~~~~~~~~~~
@@ -213,7 +225,8 @@ find that register only with the clocks propagated. Without the variable the
 budgets fall back to the ideal clock edge. Read the SPEF as it is, with the
 path divider left at its default. The quadrant alone reads the same way, with
 ``quadrant.v``, ``quadrant_slow.spef`` and ``quadrant_f1.sdc``, and gives the
-sign-off's worst setup slack at f1/SS (+9.9 ps, run r15v).
+sign-off's worst setup slack at f1/SS (+2.7 ps, quadrant r26w), as the
+hand-off trial found on these views.
 
 The files' corner names map to the kit's corners as ``slow`` to SS (0.63 V,
 100 C), ``typical`` to TT (0.70 V, 25 C) and ``fast`` to FF (0.77 V, 0 C).
@@ -225,30 +238,53 @@ crossing exceptions (its ``set_max_delay``, ``set_min_delay``,
 ``set_false_path`` and ``set_multicycle_path`` lines) inside each copy, as
 ``scripts/targets/flat_timing.tcl`` does. Without them the quadrants'
 synchronizers are timed as synchronous paths: the hand-off trial read
--823.9 ps of setup and -486.3 ps of hold that way on run r14. Read the SPEF as it
-is, not with ``read_spef -reduce``. A reduced SPEF loses the quadrant's side
-of each boundary net: at ``vault0_bank_closed[10]`` of quadrant 0 in shift
-at SS, the driver ``input3574`` saw 0.4 fF reduced and 31.0 fF read in full
-(about 137 um of wire inside the quadrant), and the hold slack read -53.3 ps
-against +92.4 ps. The hand-off trial's flat hold misses at SS on run r20
-(-42.0, -40.9 and -53.3 ps) come from this, and the project's flat script,
-which reads the SPEF in full, measured +19.7, +19.7 and +28.9 ps there. A
-flat session read in full takes 4 to 8 minutes and at most 6.2 GB a mode and
-corner (run r20).
+-823.9 ps of setup and -486.3 ps of hold that way on run r14. Read the SPEF
+as it is, not with ``read_spef -reduce``. A reduced SPEF loses the
+quadrant's side of each boundary net. On run r20, at
+``vault0_bank_closed[10]`` of quadrant 0 in shift at SS, the driver
+``input3574`` saw 0.4 fF reduced and 31.0 fF read in full (about 137 um of
+wire inside the quadrant), and the hold slack read -53.3 ps against
++92.4 ps. The hand-off trial's flat hold misses at SS
+on variant r28x (-47.5, -49.3 and -65.7 ps in f1, f2 and shift, on 24
+endpoints each) come from this, and the project's flat script, which reads
+the SPEF in full, measured +21.6 ps in each mode there. A flat session
+read in full took 3.3 to 4.6 minutes a mode and corner at five threads on
+variant r28x. Its memory was measured only on run r20, at most 6.2 GB a mode
+and corner.
 
 Time hold flat. The quadrant's Liberty view has one delay table for each
 output arc and no early value, so the view is optimistic for hold at the top:
 in the hand-off trial on run r14 with quadrant r10v, flat hold was 43 to
 78 ps worse than on the view in F1 and F2, while setup agreed within 30 ps.
-Time shift flat as well. The views are written in F1, where the link
-registers are clocked from ``lclk``, but in shift the quadrant clocks them
-from ``sclk``, so on the views the link inputs missed setup by 5.2 ns in
-that trial, and flat they met it by 4.2 ns.
+On variant r28x, flat hold in shift at FF misses on endpoints that the top's
+own timing on the views meets (see the last section). Time shift flat as
+well. The views are written in F1, where the link registers are clocked from
+``lclk``, but in shift the quadrant clocks them from ``sclk``, so on the views
+the link inputs missed setup by 5.2 ns in that trial, and flat they met it by
+4.2 ns.
 
-In the trial on run r14, a session on the views reported 272 unconstrained
-endpoints in every mode. They are the vault command bits 63 to 47, which run
-r14's quadrant tied low inside, and which the top drives low since the RTL
-ECO of commit bbfc18f.
+In shift, scan enable holds the SE pin of every clock gate at 1, and
+OpenSTA passes no clock edge through a gate whose SE is held at 1, so every
+register behind a gate goes untimed. Before you time shift, set the SE pins
+of the gates to 0 by case analysis, which lets the edge through, and leave
+the gates' enables untimed, because shift does not use them:
+
+.. code-block:: tcl
+
+   foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+     set_case_analysis 0 [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+     set_false_path -to [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+   }
+
+The hand-off trial, whose sessions do not do this, read 14,885
+unconstrained endpoints on the quadrant's netlist in shift (13,400 scan
+inputs, 1,216 data inputs and 269 outputs, quadrant r26w), and a session
+with the gates open read none. The die has 5,057 gates. On the top's views the trial read
+11,035 in shift, the link-side registers, whose link clocks the shift
+constraints hold low (traced on run r20's hand-off). The 272
+endpoints that run r14's views left unconstrained in every mode, the vault
+command bits 63 to 47, are no longer reported, because the top drives those
+bits low since the RTL ECO of commit bbfc18f.
 
 Layout in KLayout
 ~~~~~~~~~~~~~~~~~
@@ -330,65 +366,61 @@ section Clock budget.
 
 The insertion below, in ps, is at SS, late, from the source pin with the
 constraints' driving cell, from the clock target script on sign-off's
-parasitics. Run r20 is routed on the trunk; run r14 had the tree builder's
-clock. F2 takes a chain of the same stages from ``cclk_b``.
+parasitics of variant r28x on quadrant r26w, unless a row names another
+source. Variant r28x is routed on the trunk. F2 takes a chain of the same
+stages from ``cclk_b``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 27 27
+   :widths: 34 12 54
 
    * - from the source to
      - budget or limit
-     - run r20, routed
-     - run r14, routed
+     - variant r28x, routed
    * - the mux output (``cclk_a`` chain and both muxes)
      - 200
-     - 183.8 (flow's estimate at global route)
-     -
+     - not measured for this run
    * - the quadrants' ``cclk`` pins
      - 285
-     - 315.7 to 333.0 (flow's estimate at global route)
-     - 401.9 to 468.4, at the tree step
+     - 282.4 to 301.8 in the clock-switch simulation on the routed netlist
+       with SDF, and 334.4 to 343.9 on the flow's estimate at global route
+       (run r28)
    * - the latest register, from ``cclk_a``
      - 590
-     - 557.4
-     - 826.2
+     - 570.1
    * - the latest register, from ``cclk_b``
      - 590
-     - 559.0
-     - 822.9
+     - 572.3
    * - skew across the hierarchy
      - 100
-     - 99.0
-     - 264.4
+     - 88.5
    * - skew within one quadrant
      - 80
-     - 67.2 (quadrant r15v)
-     - 51.1 (quadrant r10v)
+     - 65.3 in each of the four copies
    * - SRAM clock pins ahead of the registers that drive them
      - 40 to 60
-     - -16.3 to 69.3
-     -
+     - -7.9 to 68.9 over the 64 SRAM clock pins
 
-Inside the quadrant (run r15v, SS) the ``cclk`` pin reaches the registers in
-193.0 to 277.5 ps, which the timing view carries as its clock tree paths, and
-the latest register is at 276.8 ps with a skew of 67.2 ps. The vault port
-registers are clocked on average 246.1 ps after the ``cclk`` pin (188.6 ps at
-TT, 157.4 ps at FF), and none is more than 36.6 ps from that mean. The
-trunk's balance centres the quadrants' registers on the band's registers,
-to within +7.4 ps in run r20 at the tree step.
+Inside the quadrant (run r26w, SS) the ``cclk`` pin reaches the registers in
+217.0 to 282.3 ps on sign-off's parasitics. The timing view carries the
+pin's clock tree paths as 200.5 to 281.9 ps, from the flow's own extraction.
+The quadrant's CCLK port budgets count from a mean arrival 248.6 ps after the
+``cclk`` pin (190.7 ps at TT, 159.2 ps at FF), and none of its 8,673 CCLK
+port registers is more than 31.6 ps from that mean. In run r28 the trunk's
+balance at global route aimed the quadrants' registers 20 ps ahead of the
+band's registers, and on sign-off's parasitics their centre came 3.3 ps after
+the band's (measured on variant r28v, whose clock tree variant r28x keeps).
 
 Vault controllers
 ~~~~~~~~~~~~~~~~~
 
 The vault port budgets count from CCLK at the block's registers, taken at the
 register whose arrival is nearest the mean of the top's registers. Clock your
-vault controllers so that their edge matches that mean arrival. In run r14 the
-mean was 708.0 ps after ``cclk_a`` at SS (525.1 ps at TT, 423.0 ps at FF) and
-704.7 ps after ``cclk_b`` at SS, and the registers on the top's own port paths
-lay up to 71.7 ps from it, against 55.6 ps allowed. On the trunk of run
-r20, sign-off's port skew check passes; its mean is in sign-off's timing
-reports and was not copied here.
+vault controllers so that their edge matches that mean arrival. In variant
+r28x the mean is 527.7 ps after ``cclk_a`` at SS (418.5 ps at TT, 361.0 ps at
+FF) and 529.9 ps after ``cclk_b`` at SS, and sign-off's port skew check finds
+the registers on the top's own port paths within 12.0 ps of it, against
+55.6 ps allowed.
 
 Link clocks
 ~~~~~~~~~~~
@@ -398,12 +430,11 @@ the quadrant's mux and the root of its link clock tree stand. The flit
 capture and ``link_ready`` registers are sinks of the same tree as the rest of
 the link logic. With them, the LCLK insertion is 230.8 ps with a skew of
 33.6 ps inside the quadrant (runs r26v and r26w, limit 350 ps and 80 ps),
-and the port-register skew at SS is 13.2 ps over 260 registers (runs r26v and r26w,
-limit 50 ps). From the die's pin the insertion was 230.4 ps
-with a skew of 36.0 ps (run r14 on quadrant r10v, capture registers left
-out). The link ports are timed
-against ``lclk<n>`` at the pin, so you need no link clock insertion to meet
-them.
+and the port-register skew at SS is 13.2 ps over 260 registers (runs r26v
+and r26w, limit 50 ps). From the die's pins the insertion is 232.4 to
+232.7 ps with a skew of 33.6 ps (variant r28x on quadrant r26w, capture
+registers included). The link ports are timed against ``lclk<n>`` at the
+pin, so you need no link clock insertion to meet them.
 
 Port timing
 -----------
@@ -520,10 +551,11 @@ Switching between F1 and F2
 Keep both core sources running and change ``cclk_sel``. Keep it unchanged for
 at least 15 ns afterwards. The core clock pauses and runs from the new source
 within eight cycles of the slower source, and the core logic pauses with it,
-so no reset is needed. The switch took at most 5.37 cycles of CCLK_B in run
-r20, routed, at SS (5.33 at FF). Each quadrant's
-``cclk`` pin must see no pulse shorter than half the CCLK_A period
-(555.6 ps), which the top's netlist still misses (see below).
+so no reset is needed. On variant r28x's routed netlist with SDF, in four
+seeds of 16 switches at each corner, every switch completed within
+5.55 cycles of CCLK_B at SS and 5.44 at FF. Each quadrant's ``cclk`` pin must
+see no pulse shorter than half the CCLK_A period (555.6 ps), which the top's
+netlist still misses (see below).
 
 The design has no way to change a link clock's period while the link runs,
 and no simulation has changed one. Hold the link's reset while its clock
@@ -542,7 +574,11 @@ Scan shift
    value, and the core and link sources may keep running.
 #. Shift through chains 0 to 8. Chains 2n and 2n+1 are quadrant *n*'s, on its
    CCLK and LCLK trees, and chain 8 is the top's own. The ten flops of the
-   glitch-free mux are on no chain.
+   glitch-free mux are on no chain. In variant r28x on quadrant r26w, chains
+   2n shift through 11,451 stages, chains 2n+1 through 5,953 and chain 8
+   through 11,484, and chains 0, 2, 4 and 6 give out their data inverted,
+   because every scan flop drives the next one from its inverted output. The
+   scan shift simulation passed through all nine chains.
 #. To leave, lower ``scan_en``, stop ``sclk`` low, lower ``test_mode`` while
    ``core_rst_n`` is still low, and then reset as at start-up for the shortest
    reset of the new mode.
@@ -622,18 +658,18 @@ The block is fed from VDD and VSS bumps on M9. Each rail has a 30 um grid of
 12 um pads. The VDD grid starts at (15, 15) um and the VSS grid is moved by
 half a pitch in both directions, which keeps every VDD pad clear of every VSS
 pad. Each pad sits on the nearest M9 strap of its rail, and no pad is placed
-where no strap runs, which leaves out the keep-out. Runs r14 to r20 place
-167 VDD and 152 VSS bumps. ``flow/javelin/bumps.tcl`` writes them for
-sign-off, with three points along the strap under each pad, into
-``signoff/javelin.bumps.toml``.
+where no strap runs, which leaves out the keep-out. Variant r28x places
+167 VDD and 152 VSS bumps, as runs r14 to r20 did. ``flow/javelin/bumps.tcl``
+writes them for sign-off, with three points along the strap under each pad,
+into ``signoff/javelin.bumps.toml``.
 
 The static IR drop limit of 3% of the supply on each rail is shared out as
 0.7% for the quadrant and 2.3% for the top, because their drops add. Sign-off
 analyses the drop at 0.7 V on the bench's sustained workload in F1 at TT.
 It counts each SRAM at the power that its Liberty view gives on the
-workload plus the 3 mW that the locked limits add (7.98 mW an SRAM in run
-r14), where the requirements count each SRAM at 3 mW, so the top's figures
-below are high by that difference.
+workload plus the 3 mW that the locked limits add (7.98 mW an SRAM in
+variant r28x), where the requirements count each SRAM at 3 mW, so the top's
+figures below are high by that difference.
 
 .. list-table::
    :header-rows: 1
@@ -646,28 +682,31 @@ below are high by that difference.
      - result
    * - quadrant
      - 0.7%
-     - 0.298% (2.09 mV)
-     - 0.312% (2.18 mV)
-     - r15v
+     - 0.286% (2.00 mV)
+     - 0.305% (2.13 mV)
+     - r26w
      - met
    * - top
      - 2.3%
-     - 1.81% (12.7 mV)
-     - 2.00% (14.0 mV)
-     - r20
+     - 1.761% (12.3 mV)
+     - 1.993% (13.95 mV)
+     - r28x
      - met
    * - both together
      - 3.0%
-     - 2.11%
-     - 2.31%
-     - r15v and r20
+     - 2.047%
+     - 2.298%
+     - r26w and r28x
      - met
 
-The quadrant's worst point is a buffer of its CCLK tree. Run r14's top,
-on the grid before M7 straps over the SRAMs and in pairs, dropped 2.815% and
-2.719% at the write-buffer SRAMs. Sign-off's power on the workload is
-17.0 mW for the quadrant (run r15v) and 345.2 mW at the top (run r14); run
-r20's power was not copied here.
+The quadrant's worst points are clock tree buffers, of its CCLK tree on VDD
+and of its LCLK tree on VSS (run r26w). The top's worst points lie in the
+band's west part at x 39.4 um, an SRAM clock buffer on VDD and a buffer of
+the band's CCLK tree on VSS (variant r28x). Run r14's top, on the grid
+before M7 straps over the SRAMs and in pairs, dropped 2.815% and 2.719% at
+the write-buffer SRAMs. Sign-off's power on the workload is 16.98 mW for the
+quadrant (run r26w) and 348.1 mW at the top (variant r28x), the four
+quadrants and the 32 SRAMs included.
 
 Floorplan
 ---------
@@ -761,12 +800,10 @@ Pins
      - ``cclk_a``, ``cclk_b``, ``sclk``
      - M7
      - x 157.289 to 165.745, under the trunk's centre line (``cclk_a`` at
-       158.74 and ``cclk_b`` at 161.55 in run r15)
+       158.74 and ``cclk_b`` at 161.55 in run r15 and in variant r28x)
 
-The south places are those of the pin script from run r15 on. The trial's top
-(run r14) has its 92 south ports between x 9.6 and 161.9 um with the clock
-pins at the west end, and its command bits 63:47 level with the quadrant pins
-that carried them then.
+The south places are those of the pin script from run r15 on, and the 92
+south ports of variant r28x's abstract lie inside them.
 
 The quadrant routes signals on M2 to M6 and obstructs M1 to M6 over its
 outline. The top routes on M2 to M7, and over the quadrants only on M7. M8 and
@@ -779,38 +816,50 @@ What is not checked or rests on estimates
 The misses of the top are listed with their figures in ``signoff/pending``.
 The ones that concern you are these:
 
-- **The top is not signed off.** Run r20 gives SIGNOFF FAIL with 21 checks
-  passed. Its own timing meets hold in every mode and corner and setup in F2
-  and shift, and misses setup at f1/SS by 84.2 ps on 153 crossbar relay
-  endpoints. These figures rest on the quadrant's Liberty view and the
-  SRAM's typical view.
-- **Slew at the top (run r20).** 86 pins exceed 320 ps at SS, worst
-  468.3 ps at ``wire31070/A`` on a long write-path wire.
-- **Layout of the top (run r20).** Seven routing violations remain: four
-  spacing violations to the keep-out's routing obstruction at x 169.1 um
-  and three rectangle-only violations on M6. The deck flags 50 M6 and M7
-  trunk wires drawn at exactly twice the minimum width and 8 V7 cuts at an
-  SRAM's edge, and LVS finds one short at quadrant 1's east edge between
-  ``vault0_bank_closed[10]`` and ``[6]``. The die GDS draws every kit cell
-  that the quadrant also uses twice (the masks are unchanged). The top was
-  routed with the placed quadrant's abstract (run r15p), whose obstructions
-  start 72 nm lower than those of the signed-off r15v.
+- **The top is not signed off.** Variant r28x is open in routing, slack and
+  electrical, each item listed, and its DRC, LVS, clocks, IR drop, bench,
+  gate-level simulation and mutant checks pass. Its own timing meets hold in
+  every mode and corner (worst +3.7 ps at shift/FF) and setup in F2 and
+  shift, and misses setup at f1/SS by 13.3 ps on one path, the core reset
+  from ``u_core_reset/top_early_rst_n`` into quadrant 3's ``core_rst_n``.
+  That path is on SLVT cells already, so it waits for the next layout of the
+  top. These figures rest on the quadrant's Liberty view and the SRAM's
+  typical view, and the hand-off trial read the same setup miss on the
+  views.
+- **Slew at the top (variant r28x).** 16 pins exceed 320 ps at SS, worst
+  382.4 ps at ``wire30896/A``, a repeater input at the end of a 153 um run
+  over the keep-out. The other 15 are the band's repeaters on the quadrants'
+  band-facing outputs. One pin exceeds the limit at TT and at FF (371.0 and
+  365.4 ps).
+- **Layout of the top (variant r28x).** Detailed routing left 5 wiring
+  faults: two M2 and two M6 spacing violations to the keep-out's routing
+  obstruction at its west edge (x 169.1 um), and one M6 short at quadrant
+  2's ``vault0_bank_closed[10]`` pin, where a via's M6 enclosure overlaps
+  the abstract's obstruction by 7 nm. DRC and LVS pass. In the hand-off
+  trial the 209 kit cells in ``javelin.gds`` match the kit's own layouts.
 - **Clock switch pulse.** The steady pulse at the quadrants' ``cclk`` pins
-  is 554.3 ps at SS and 544.1 ps at FF routed (run r20), against 555.6 ps.
-  The switch itself completes within 5.37 cycles. On RTL the shortest pulse
-  is 555.556 ps.
-- **Flat timing across the hierarchy.** The project's flat script on run
-  r20 with quadrant r15v misses setup at f1/SS by 133.5 ps on 551 endpoints
-  (worst in quadrant 2's vault queue, from a crossbar lane) and hold in
-  shift at FF by 10.2 ps on 10 endpoints (worst at ``link0_ready``). The
-  other ten rows meet: setup in F2 and shift by 37.9 ps, and hold at SS, TT
-  and FF by 3.3 ps or more.
+  is 553.1 ps at SS and 543.8 ps at FF on variant r28x's routed netlist,
+  against 555.6 ps. No set of threshold steps of the trunk cells that the
+  four pins share mends it, so it needs a change of the trunk's cells. On
+  RTL the shortest pulse is 555.556 ps.
+- **Flat timing across the hierarchy.** The project's flat script on variant
+  r28x with quadrant r26w misses setup at f1/SS by 4.9 ps on 2 endpoints
+  (quadrant 3's ``core_rst_n`` into two clock gates' enables, the reset path
+  of the top's own setup miss) and hold in shift at FF by 14.9 ps on 98
+  endpoints, with every clock gate held open (quadrant 1's ``scan_in[0]``,
+  94 vault bank-closed inputs, ``scan_out[1]`` and ``scan_out[3]``). The
+  top's own timing on the views meets that hold. The other rows meet: setup in F2 and shift at SS by 120.4 ps, hold
+  at SS in every mode, and hold at FF in F1 and F2 by 6.1 and 5.7 ps. TT was
+  not run.
 - **SRAM model.** Every figure that rests on ``fakeregfile_128x64`` is an
-  estimate, because its only view is typical. The SRAM clock pins run
-  -16.3 to 69.3 ps ahead of the registers that drive them in run r20,
-  outside the planned 40 to 60 ps.
+  estimate, because its only view is typical. The SRAM clock pins' lead over
+  the registers that drive them, in the clock insertion table for variant
+  r28x, falls outside the planned 40 to 60 ps at both ends.
 - **Capture in test mode.** The constraints time F1, F2 and shift. No mode
   times a capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0.
 - **Link clock changes.** Only the core clock switch is simulated.
 - **Timing views.** The Liberty views time F1 only, and the quadrant's views
-  rest on the flow's own extraction, not on sign-off's.
+  rest on the flow's own extraction, not on sign-off's. In plain OpenSTA on
+  the top's views, the LCLK port budgets fall at each quadrant's ``lclk`` pin
+  itself, because the constraints' search for the register nearest the mean
+  counts the quadrants' clock pins (hand-off trial, variant r28x).

@@ -1484,6 +1484,19 @@ pin of the copy, because a hierarchical pin is neither a startpoint nor an
 endpoint. The SRAM keeps its 10% derate, and recovery, removal and clock
 gating checks are timed as at sign-off.
 
+In shift, scan enable holds the SE pin of every clock gate at 1, and ``sta``
+passes no clock edge through a gate whose SE is held at 1. Every register
+behind a gate is then untimed, 13,400 scan inputs and 1,216 data inputs in
+one quadrant alone (quadrant r26w). The script therefore sets the SE pins of
+all 5,057 gates of the die to 0 by case analysis in its shift sessions,
+which lets the edge through, and leaves the gates' enables untimed, because
+shift does not use them. Each session prints its count of unconstrained
+endpoints, which was 0 in every mode at SS and FF on variant r28x.
+Before this, the shift rows missed those registers, and the reference
+register of the shift budgets moved when they were counted (variant r28w:
+shift hold at FF -4.8 ps on 32 endpoints without them, -18.9 ps on 98 with
+them).
+
 Note that the modes must not share a session. The SDC helper that places the
 port budgets at the mean clock arrival looks up the clock of every path at the
 register clock pins in the current mode. With a second mode loaded it meets a

@@ -648,7 +648,19 @@ tree and global-route parasitics. They are not sign-off figures.
      - as r14
    * - r28w
      - javelin
-     - as r28; threshold ECO of the top with the clock trim and the port trims (this record's commit), 92 swaps
+     - as r28; threshold ECO of the top with the clock trim and the port trims (commit 49ad60a), 92 swaps
+     - GDS, whole sign-off with its record: SIGNOFF OPEN, 26 passed (routing, slack and electrical listed)
+     - as r28
+     - 63.0% (sign-off)
+     - sign-off f1 SS -13.3 (1 endpoint, listed)
+     - not reported
+     - sign-off +3.7 ps at FF (shift), +6.1 ps (f1 and f2)
+     - as r28
+     - as r28; sign-off drc and lvs pass
+     - as r14
+   * - r28x
+     - javelin
+     - as r28; threshold ECO of the top with the clock trim and the port trims with the odd scan outputs (commit 611ed15), 96 swaps
      - GDS, whole sign-off with its record: SIGNOFF OPEN, 26 passed (routing, slack and electrical listed)
      - as r28
      - 63.0% (sign-off)
@@ -684,6 +696,6 @@ r26 of the top and experiment r26g) and "Run r27: the top routed with the
 quadrant branch balanced, and its threshold ECO" (runs r26v, r26s, r27, r27v
 and r27r of the top) and "Run r28: the top with the strip east of the
 keep-out closed below M6, and its threshold ECO with a clock trim" (runs
-r27t, r28b, r28 and r28v of the top) and "Variant r28w: run r28's threshold
-ECO with trims of the ports that flat timing reads short" (variant r28w of
-the top).
+r27t, r28b, r28 and r28v of the top) and "Variants r28w and r28x: run r28's
+threshold ECO with trims of the ports that flat timing reads short"
+(variants r28w and r28x of the top).

@@ -1,14 +1,17 @@
-Variant r28w: run r28's threshold ECO with trims of the ports that flat timing reads short
-==========================================================================================
+Variants r28w and r28x: run r28's threshold ECO with trims of the ports that flat timing reads short
+====================================================================================================
 
 Variant r28w is run r28 (the run record "Run r28: the top with the strip
 east of the keep-out closed below M6, and its threshold ECO with a clock
-trim") through the threshold ECO of this commit, which does what variant
-r28v's did and then trims the paths of the ports that flat timing across
-the hierarchy read short: the odd scan inputs, the link ready outputs and
-the sclk leg into quadrant 0. It changes thresholds only, so every wire of
-run r28 stands. Figures marked "flow" use the flow's own extraction; the
-others are sign-off's or the project's scripts' on sign-off's folders.
+trim") through a threshold ECO that does what variant r28v's did and then
+trims the paths of the ports that flat timing across the hierarchy read
+short: the odd scan inputs, the link ready outputs and the sclk leg into
+quadrant 0. Flat timing in shift then turned out to leave every register
+behind a clock gate untimed. With those registers timed, r28w's odd scan
+outputs were short in shift, and variant r28x adds them to the trimmed
+outputs. Both change thresholds only, so every wire of run r28 stands.
+Figures marked "flow" use the flow's own extraction; the others are
+sign-off's or the project's scripts' on sign-off's folders.
 
 The port trims (flow/javelin/eco_port_trim.tcl)
 -----------------------------------------------
@@ -132,14 +135,19 @@ The project's own scripts on r28w
 .. code-block:: text
 
    tests/scan_shift/run.sh javelin (r28w, quadrant r26w)        PASS, every chain matches its list, 354 s
-   tests/clock_switch/netlist.sh ss                             MISS, shortest pulse 553.056 ps, switches within 5.37 cycles
+   tests/clock_switch/netlist.sh ss                             MISS, shortest pulse 553.056 ps, switches within 5.55 cycles (longest of four seeds; 5.44 at FF)
    tests/clock_switch/netlist.sh ff                             MISS, shortest pulse 543.753 ps
    scripts/targets/ir_sum.py                                    PASS, VDD 0.286% + 1.761% = 2.047%, VSS 0.305% + 1.993% = 2.298%
    scripts/targets/clock_targets.tcl (javelin, SS)              PASS, CCLK_A 570.1 ps, CCLK_B 572.3 ps, skew across the hierarchy 88.5 ps
    scripts/targets/layout_targets.tcl (javelin)                 PASS, SLVT 2.1% (1,614 of 76,142)
-   scripts/targets/flat_timing.tcl (SS and FF, 5 threads each)  FAIL, f1 SS setup -4.9 ps on 2; shift FF hold -4.8 ps on 32
+   scripts/targets/flat_timing.tcl (SS and FF, 5 threads each)  FAIL, f1 SS setup -4.9 ps on 2; shift FF hold -4.8 ps on 32 (gates closed, see below)
 
-Flat timing's rows:
+The switch's completion is the longest of the four seeds (5.55, 5.22,
+5.49 and 5.37 cycles at SS; 5.09, 5.17, 5.44 and 5.33 at FF). The record
+of run r28 and the README before it gave the last seed's figure, 5.37
+cycles, for r28v, whose simulation printed the same four.
+
+Flat timing's rows, with the script as it then was:
 
 .. code-block:: text
 
@@ -166,6 +174,92 @@ scratch session above, which kept the old reference, read +1.0 ps.
 
 The four-state reset check was not run again: r28w's synthesized netlists
 are r28v's, on which it passed (run r27's top netlist, byte for byte).
+
+Flat timing in shift with the clock gates open
+----------------------------------------------
+
+The hand-off trial on r28w's views (its third round, in the run record
+"Integration trial of the hand-off views (first round)") read 14,885
+unconstrained endpoints on the quadrant's netlist in shift. A plain ``sta``
+session on the hand-off's ``quadrant.v`` and ``quadrant_shift.sdc`` sorted
+them: 13,400 scan inputs, 1,216 data inputs and 269 outputs, and 399 of 400
+sampled scan inputs sit behind a clock gate. Scan enable holds every gate's
+SE at 1 in shift, and ``sta`` passes no clock edge through a gate whose SE
+is held at 1. With the gates' SE pins set to 0 by case analysis the same
+session read no unconstrained endpoint, and hold at SS went from +27.9 to
++21.6 ps.
+
+``scripts/targets/flat_timing.tcl`` had the same gap in shift, so its shift
+rows left every gated register untimed. Its shift sessions now set the SE
+pins of the die's 5,057 gates to 0 and leave the gates' enables untimed,
+since shift does not use them, and each session prints its count of
+unconstrained endpoints. On r28w in shift:
+
+.. code-block:: text
+
+   flat: shift holds the SE pins of 5057 clock gates at 0 and leaves their enables untimed
+   flat: 0 unconstrained endpoints in shift at FF
+   flat: SCLK port budgets from u_crossbar/g_source[2].g_quadrant[3].g_lane[1].u_lane/second[23]$_DFFE_PP_/CLK
+   flat: worst shift hold -18.9 ps at scan_out[3] from u_quadrant1/g_desc_fifo[1].u_fifo/entry[5][54]$_DFFE_PP_/QN
+   flat: row shift FF hold -18.925833122906965 -713.5142476855094 98
+   flat: row shift SS hold 21.57596323826283 0.0 0
+
+With the gated registers counted, the register nearest the mean of SCLK
+moved from a throttle register to a crossbar lane's, and every shift budget
+with it. The 98 endpoints are ``scan_out[1]`` and ``scan_out[3]``
+(-18.9 ps), quadrant 1's ``scan_in[0]`` into a gated register (-14.9 ps) and
+95 vault bank-closed inputs of quadrants 0 to 3 (worst -14.6 ps). The odd
+scan outputs end the quadrants' link chains, launched on the link trees as
+``link_ready`` is, so the earlier figures of flat shift hold (r28v -24.3 ps,
+r23 -18.3 ps) were read without the gated registers as well.
+
+Variant r28x
+------------
+
+``JAVELIN_ECO_SLOW_OUTPUTS`` now lists ``scan_out[1]``, ``[3]``, ``[5]`` and
+``[7]`` too. ``make javelin-eco-vt FLOW_VARIANT=r28 JAVELIN_ECO_VT_VARIANT=r28x
+QUADRANT_VARIANT=r26w`` (153 s, then 373 s) made r28w's 92 swaps and 4 more
+steps on the scan outputs' buffers, 96 swaps in all, every wire kept:
+
+.. code-block:: text
+
+   eco: port trim scan_out[1]: output3856 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_R, setup 52.6 -> 41.6 ps, hold 186.2 -> 189.3 ps
+   eco: port trim scan_out[3]: output3858 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_R, setup 51.0 -> 39.5 ps, hold 186.7 -> 189.8 ps
+   eco: port trim, 51 threshold steps
+   eco: 96 instances changed threshold, none added or removed
+
+Its ``signoff run`` with ``--record`` (1,743 s) gave SIGNOFF OPEN, 26
+passed, with r28w's figures in every check: setup -13.3 ps on the reset
+path, hold +3.7 ps at shift/FF, slew 382.4 ps at 16 pins, 5 wiring faults,
+IR 1.761% and 1.993%. The project's scripts on r28x:
+
+.. code-block:: text
+
+   tests/scan_shift/run.sh javelin (r28x, quadrant r26w)        PASS, every chain matches its list, 326 s
+   tests/clock_switch/netlist.sh ss and ff                      MISS, 553.056 and 543.753 ps, switches within 5.55 and 5.44 cycles
+   scripts/targets/ir_sum.py                                    PASS, 2.047% and 2.298%
+   scripts/targets/clock_targets.tcl (javelin, SS)              PASS, CCLK_A 570.1 ps, CCLK_B 572.3 ps, skew across the hierarchy 88.5 ps
+   scripts/targets/layout_targets.tcl (javelin)                 PASS, SLVT 2.1% (1,612 of 76,142)
+   scripts/targets/flat_timing.tcl (SS and FF, 5 threads each)  FAIL, f1 SS setup -4.9 ps on 2; shift FF hold -14.9 ps on 98
+
+.. code-block:: text
+
+   mode   corner check    worst (ps)         TNS (ps)    failing
+   f1     SS     setup          -4.9             -8.3          2
+   f1     SS     hold           21.6              0.0          0
+   f2     SS     setup         120.4              0.0          0
+   f2     SS     hold           21.6              0.0          0
+   shift  SS     setup         120.4              0.0          0
+   shift  SS     hold           21.6              0.0          0
+   f1     FF     hold            6.1              0.0          0
+   f2     FF     hold            5.7              0.0          0
+   shift  FF     hold          -14.9           -701.8         98
+
+Every session counted 0 unconstrained endpoints. The shift hold left is
+quadrant 1's ``scan_in[0]`` (-14.9 ps; three BUFx2 at the top, RVT), 94 vault
+bank-closed inputs (worst -14.6 ps; one BUFx2 each, RVT), ``scan_out[1]``
+(-13.8 ps) and ``scan_out[3]`` (-12.2 ps), whose buffers are RVT now.
+``link0_ready`` meets it. ``make handoff`` then wrote r28x's views.
 
 The clock-switch pulse at its threshold steps
 ---------------------------------------------
@@ -235,8 +329,8 @@ later capture needs a slower twin that does not exist. No threshold step
 mends it; a useful skew for the launching register or a faster reset
 distribution needs new cells in the next layout.
 
-Against run r23 and variant r28v
---------------------------------
+Against run r23 and variants r28v and r28w
+------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -245,23 +339,29 @@ Against run r23 and variant r28v
      - r23 (before its ECO)
      - r28v
      - r28w
+     - r28x
    * - verdict
      - FAIL, 25 passed
      - OPEN, 26 passed
      - OPEN, 26 passed (routing, slack and electrical listed)
+     - OPEN, 26 passed
    * - setup, worst
      - -23.2 ps (f1 SS, 6 endpoints)
+     - -13.3 ps (1 endpoint)
      - -13.3 ps (1 endpoint)
      - -13.3 ps (1 endpoint)
    * - hold, worst
      - +5.0 ps
      - +3.7 ps
      - +3.7 ps (shift FF); f1 and f2 FF +6.1 ps
+     - +3.7 ps
    * - slew over 320 ps at SS
      - 467.6 ps, 39 pins
      - 382.4 ps, 16 pins
      - 382.4 ps, 16 pins
+     - 382.4 ps, 16 pins
    * - wiring faults
+     - 5
      - 5
      - 5
      - 5
@@ -269,14 +369,20 @@ Against run r23 and variant r28v
      - 559.3, 552.4, 90.2 ps
      - 570.1, 572.3, 88.5 ps
      - 570.1, 572.3, 88.5 ps
+     - 570.1, 572.3, 88.5 ps
    * - clock-switch pulse, SS and FF
      - 554.2, 544.4 ps (run r21)
+     - 553.1, 543.8 ps
      - 553.1, 543.8 ps
      - 553.1, 543.8 ps
    * - flat setup, flat shift hold
      - -35.4 ps on 10, -18.3 ps on 3
      - -55.6 ps on 6, -24.3 ps on 55
-     - -4.9 ps on 2, -4.8 ps on 32
+     - -4.9 ps on 2, -4.8 ps on 32 (gates closed)
+     - -4.9 ps on 2, -14.9 ps on 98 (gates open)
+
+The flat shift hold of r23, r28v and r28w was read with the clock gates
+closed. With them open, r28w reads -18.9 ps on 98.
 
 Left open
 ---------
@@ -288,7 +394,8 @@ Left open
   cells.
 - The wiring faults at the keep-out's west edge (4) and at quadrant 2's
   ``vault0_bank_closed[10]`` pin (1).
-- The vault bank-closed inputs and ``link0_ready`` in flat shift hold
-  (-4.8 ps), which the views read positive.
+- Flat shift hold at FF (-14.9 ps on 98): the vault bank-closed inputs,
+  quadrant 1's ``scan_in[0]`` and the odd scan outputs, each behind RVT
+  buffers at the top already, which the views read positive.
 - ``make signoff`` runs the threshold ECO with the port trims as its
   ``javelin-eco-vt`` step; it has not been rehearsed.

@@ -220,7 +220,24 @@ The trial failed on five items:
   quadrant's netlist, among them outputs such as ``desc_out_data``,
   ``wflit_out_data`` and ``scan_out[1]``. The second round traced the top's
   to the link-side registers, whose link clocks the shift constraints hold
-  low. The quadrant's were not traced; sign-off's constrained check passes on
-  the quadrant in shift. They stay listed.
+  low. The quadrant's are 13,400 scan inputs, 1,216 data inputs and 269
+  outputs, and 399 of 400 sampled scan inputs sit behind a clock gate. Scan
+  enable holds every gate's SE at 1 in shift, and OpenSTA passes no clock
+  edge through a gate whose SE is held at 1. A plain session with the SE
+  pins set to 0 by case analysis read none. The trial's sessions do not do
+  this, and stay listed; the project's flat script does it now, and the
+  integration notes say how.
 
 The trial was not run again after the change to ``layout.py``.
+
+Fourth round, on variant r28x's hand-off
+----------------------------------------
+
+``make handoff`` wrote variant r28x's views with quadrant r26w (MANIFEST at
+commit 611ed15, with the variant's records not yet committed), and the
+trial with the corrected layout check ran on them at SS (1,392 s). Every
+figure of the table above came out the same, and the quadrant's layout
+check passed (``metal_outside_obstruction`` 0). It failed on the four
+counts of unconstrained endpoints in shift (14,885 on the quadrant's
+netlist, 11,035 on the top's views with and without reduction, 75,483 flat),
+because its sessions do not hold the clock gates open.

@@ -8,15 +8,15 @@ streamed from 32 SRAM buffers. The die is four copies of the hardened partition
 `quadrant` and the top level `javelin`, closed in three modes (`f1`, `f2`,
 `shift`).
 
-![The routed top level of variant r28w: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r28w_javelin_routed.png)
+![The routed top level of variant r28x: four quadrant stripes, the band with 32 SRAMs west of the keep-out, routing layers M2 to M7](runs/r28x_javelin_routed.png)
 
-The picture is the routed top of variant r28w (run r28 with its threshold
-ECO) on quadrant r26w, streamed to GDS, from the run record "Variant r28w:
-run r28's threshold ECO with trims of the ports that flat timing reads
-short" in `runs/`. The top's figures below come from that layout and its
-sign-off (flow of commit e18f028 for the global route, run r26's database up
-to its tree, threshold ECO with the clock and port trims of the commit that
-adds that record) unless a row names another run.
+The picture is the routed top of variant r28x (run r28 with its threshold
+ECO) on quadrant r26w, streamed to GDS, from the run record "Variants r28w
+and r28x: run r28's threshold ECO with trims of the ports that flat timing
+reads short" in `runs/`. The top's figures below come from that layout and
+its sign-off (flow of commit e18f028 for the global route, run r26's
+database up to its tree, threshold ECO with the clock and port trims of
+commit 611ed15) unless a row names another run.
 
 ## Targets and results
 
@@ -26,31 +26,31 @@ adds that record) unless a row names another run.
 | write acceptance, sustained | 800 permille | 900 | same |
 | vault issue, hot vault | 1000 permille | 1000 | same |
 | uncontended read latency, F1 | 16 core cycles | 10 (one more across the band, for the relays) | same |
-| bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant), with the paused write packet | top sign-off, variant r28w; quadrant sign-off, run r26w |
-| line and branch coverage | 90% | 100% and 100% (top, variant r28w; quadrant, run r26w) | each level's sign-off; in CI (`make ci`) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95% (28 of 30, 19 of 20, variant r28w); quadrant 93% and 100% (run r26w) | each level's sign-off; in CI |
-| bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r26w and r28w |
+| bench, every run | pass | pass, 21 of 21 items (top), 17 of 17 (quadrant), with the paused write packet | top sign-off, variant r28x; quadrant sign-off, run r26w |
+| line and branch coverage | 90% | 100% and 100% (top, variant r28x; quadrant, run r26w) | each level's sign-off; in CI (`make ci`) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93% and 95% (28 of 30, 19 of 20, variant r28x); quadrant 93% and 100% (run r26w) | each level's sign-off; in CI |
+| bench on the netlists (gatesim) | pass | pass, 24 of 24 items on each level's netlists | sign-off, runs r26w and r28x |
 | protocol models | pass | pass (8.5 M and 5.2 M states) | `make model`, commits d3ea9f1 and 9db9f92 |
-| clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.19 cycles | `tests/clock_switch/run.sh`, commit d912274 |
-| clock switch on the top netlist, steady pulse | 555.6 ps | listed miss: **553.1 ps** SS and **543.8 ps** FF, switches within 5.37 cycles of CCLK_B (variant r28w, whose clock tree is r28v's); earlier layouts 554.5 and 547.6 ps (run r27v), 554.2 and 544.4 ps (run r21) | `tests/clock_switch/netlist.sh`, runs r28w, r27v and r21 |
+| clock switch on RTL: shortest pulse, completion | 555.6 ps, 8 cycles | 555.556 ps, 5.30 cycles (the longest of six seeds) | `tests/clock_switch/run.sh`, commit 3e095e1 |
+| clock switch on the top netlist, steady pulse | 555.6 ps | listed miss: **553.1 ps** SS and **543.8 ps** FF, switches within 5.55 cycles of CCLK_B at SS and 5.44 at FF, the longest of four seeds (variant r28x, whose clock tree is r28v's); earlier layouts 554.5 and 547.6 ps (run r27v), 554.2 and 544.4 ps (run r21) | `tests/clock_switch/netlist.sh`, runs r28x, r27v and r21 |
 | write streams without a gap | 0 gaps | 0 in 1M cycles at 71% and 80% port load | `tests/write_streams/run.sh`, commit 3dfc289 |
-| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r26w, 69 s); top, all nine chains (variant r28w, 354 s) | `tests/scan_shift/run.sh`, runs r26w and r28w |
+| scan shift through every chain | each chain at its length | pass: quadrant, both chains (run r26w, 69 s); top, all nine chains (variant r28x, 326 s) | `tests/scan_shift/run.sh`, runs r26w and r28x |
 | four-state reset | no unknown control output | pass on RTL and both synthesized netlists (quadrant run r26, which r26w keeps; top run r27, whose synthesized netlist run r28 and its variants keep, byte for byte) | `tests/four_state/run.sh`, runs r26 and r27 |
 | quadrant size | 78,000 logic cells | 70,305 | quadrant sign-off, run r26w |
 | top size | 51,000 logic cells | 50,930 | `signoff run --only size`, run r7 netlist (same RTL and synthesis as r13) |
 | quadrant utilization | 58% | 62.0% routed (run r26w, sign-off); 58.0% target in the frozen core (run r26 floorplan); 58.2% placed (run r10) | quadrant sign-off; floorplan; `scripts/targets/layout_targets.tcl` (run r10) |
 | channels between quadrants | 12 um | 8.19 um | floorplan of run r10 |
-| SLVT share | 35% | quadrant 0 of 81,981 cells (run r26w); top 2.1% (1,614 of 76,142, variant r28w); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r26w and r28w |
+| SLVT share | 35% | quadrant 0 of 81,981 cells (run r26w); top 2.1% (1,612 of 76,142, variant r28x); die 0.4% | `scripts/targets/layout_targets.tcl`, runs r26w and r28x |
 | quadrant setup and hold, f1, f2, shift | met | met: setup +2.7 ps (f1 SS), hold +2.0 ps (shift FF), +6.2 ps (f1 and f2 FF); run r26v before its hold swaps: hold -2.1 ps on 1 endpoint | quadrant sign-off, runs r26w and r26v |
 | quadrant slew | 320 ps | met, worst 309.3 ps | quadrant sign-off (electrical), run r26w |
-| top setup and hold | met | listed miss in setup: **-13.3 ps** f1 SS on 1 endpoint (`u_core_reset/top_early_rst_n` into quadrant 3's `core_rst_n`), +120.4 ps in f2 and shift; hold met, +3.7 ps (shift FF), +6.1 ps (f1 and f2 FF) (variant r28w); run r27v met setup at +8.8 ps, run r23 had -23.2 ps before its ECO | top sign-off, runs r28w, r27v and r23 |
-| flat timing across the hierarchy | met | listed misses (setup at SS and hold at FF in every mode; TT not run): setup **-4.9 ps** f1 SS on 2 endpoints (quadrant 3's `core_rst_n` into two clock gates' enables, the reset path of the top's setup miss), hold **-4.8 ps** shift FF on 32 (vault bank-closed inputs of quadrants 0 and 1, and `link0_ready` at -3.3 ps), f1 and f2 hold met (+6.1 and +5.7 ps) (variant r28w); variant r28v, before the port trims, had -55.6 ps on 6 and -24.3 ps on 55, run r23 -35.4 ps on 10 and -18.3 ps on 3 | `scripts/targets/flat_timing.tcl`, runs r28w, r28v and r23 |
-| top slew | 320 ps | listed miss: **382.4 ps** at 16 pins (SS), 371.0 and 365.4 ps at 1 pin (TT, FF), none of them through the strip east of the keep-out now (variant r28w); run r27v had 471.9 ps at 29 pins, run r23 467.6 ps at 39 | top sign-off, runs r28w, r27v and r23 |
+| top setup and hold | met | listed miss in setup: **-13.3 ps** f1 SS on 1 endpoint (`u_core_reset/top_early_rst_n` into quadrant 3's `core_rst_n`), +120.4 ps in f2 and shift; hold met, +3.7 ps (shift FF), +6.1 ps (f1 and f2 FF) (variant r28x); run r27v met setup at +8.8 ps, run r23 had -23.2 ps before its ECO | top sign-off, runs r28x, r27v and r23 |
+| flat timing across the hierarchy | met | listed misses (setup at SS and hold at SS and FF in every mode; TT not run): setup **-4.9 ps** f1 SS on 2 endpoints (quadrant 3's `core_rst_n` into two clock gates' enables, the reset path of the top's setup miss), hold **-14.9 ps** shift FF on 98 (vault bank-closed inputs, quadrant 1's `scan_in[0]` and `scan_out[1]` and `[3]`), with every clock gate held open in shift; f1 and f2 hold met (+6.1 and +5.7 ps) (variant r28x); variant r28w had -18.9 ps on 98 in shift with the gates open (-4.8 ps on 32 with them closed, as every earlier figure was read), r28v -55.6 ps setup and -24.3 ps shift hold, run r23 -35.4 ps and -18.3 ps | `scripts/targets/flat_timing.tcl`, runs r28x, r28w, r28v and r23 |
+| top slew | 320 ps | listed miss: **382.4 ps** at 16 pins (SS), 371.0 and 365.4 ps at 1 pin (TT, FF), none of them through the strip east of the keep-out now (variant r28x); run r27v had 471.9 ps at 29 pins, run r23 467.6 ps at 39 | top sign-off, runs r28x, r27v and r23 |
 | quadrant CCLK insertion, skew | about 250 ps of 590 ps, 80 ps | 282.3 ps, 65.3 ps | `scripts/targets/clock_targets.tcl`, run r26w routed |
 | LCLK insertion and skew | 350 ps, 80 ps | 230.8 ps, 33.6 ps, the link capture registers included | same |
-| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | met: 570.1 ps from cclk_a (f1), 572.3 ps from cclk_b (f2), skew 88.5 ps (variant r28w, after the clock trim); run r27v missed them at 589.8, 591.7 and 113.2 ps, run r23 had 559.3, 552.4 and 90.2 ps | `scripts/targets/clock_targets.tcl`, runs r28w, r27v and r23 |
-| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26w); top 1.761% VDD, 1.993% VSS (variant r28w); sum 2.047% and 2.298% (`ir_sum.py` on runs r26w and r28w); each SRAM at 7.98 mW as the locked limits count it | sign-off ir, `scripts/targets/ir_sum.py`, runs r26w and r28w |
-| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r26w); top **SIGNOFF OPEN**, 26 passed, open (listed) routing (5 wiring faults), slack (setup, one path) and electrical (slew); DRC, LVS, clocks, IR, bench, gatesim and mutants pass (variant r28w, with `--record`) | runs r26w and r28w |
+| CCLK insertion from the top pins, skew across the hierarchy | 590 ps, 100 ps | met: 570.1 ps from cclk_a (f1), 572.3 ps from cclk_b (f2), skew 88.5 ps (variant r28x, after the clock trim); run r27v missed them at 589.8, 591.7 and 113.2 ps, run r23 had 559.3, 552.4 and 90.2 ps | `scripts/targets/clock_targets.tcl`, runs r28x, r27v and r23 |
+| static IR drop | 0.7% quadrant, 2.3% top, 3% together | quadrant 0.286% VDD, 0.305% VSS (run r26w); top 1.761% VDD, 1.993% VSS (variant r28x); sum 2.047% and 2.298% (`ir_sum.py` on runs r26w and r28x); each SRAM at 7.98 mW as the locked limits count it | sign-off ir, `scripts/targets/ir_sum.py`, runs r26w and r28x |
+| sign-off, every level and mode | SIGNOFF PASS | quadrant **SIGNOFF PASS**, 27 passed (run r26w); top **SIGNOFF OPEN**, 26 passed, open (listed) routing (5 wiring faults), slack (setup, one path) and electrical (slew); DRC, LVS, clocks, IR, bench, gatesim and mutants pass (variant r28x, with `--record`) | runs r26w and r28x |
 
 ## Status
 
@@ -63,13 +63,13 @@ df94477, in which the ingress stamps a write when its last data flit
 transfers, so that a pause inside a write packet, which the host may make as
 long as it likes, does not count against the write's deadline.
 
-Where things stand (the run records "Variant r28w: run r28's threshold ECO
-with trims of the ports that flat timing reads short", "Run r28: the top
-with the strip east of the keep-out closed below M6, and its threshold ECO
-with a clock trim", "Run r27: the top routed with the quadrant branch
-balanced, and its threshold ECO", "Quadrant r26w signed off; the top's
-quadrant legs at global route" and "Runs r25 and r26: writes stamped at
-their last data flit" in `runs/` have the detail):
+Where things stand (the run records "Variants r28w and r28x: run r28's
+threshold ECO with trims of the ports that flat timing reads short", "Run
+r28: the top with the strip east of the keep-out closed below M6, and its
+threshold ECO with a clock trim", "Run r27: the top routed with the
+quadrant branch balanced, and its threshold ECO", "Quadrant r26w signed
+off; the top's quadrant legs at global route" and "Runs r25 and r26: writes
+stamped at their last data flit" in `runs/` have the detail):
 
 - The quadrant on the changed RTL is signed off: run r26 on the frozen
   outline, with its threshold ECO as variant r26w, is at **SIGNOFF PASS**
@@ -82,26 +82,29 @@ their last data flit" in `runs/` have the detail):
   M7) and balances the quadrant branch to put the quadrants' registers
   20 ps ahead of the band's on its estimate, then detailed routing in 9,708 s
   at 12 threads (24 passes, peak 30.7 GB, 5 wiring violations). Its
-  threshold ECO (`make javelin-eco-vt`, 92 swaps, every wire kept) repairs
+  threshold ECO (`make javelin-eco-vt`, 96 swaps, every wire kept) repairs
   setup, slew and hold, trims the band's early clock leaves, and trims the
   paths of the ports that flat timing reads otherwise than the top's views
   do: the odd scan inputs' hold buffers faster within their hold margin,
-  the link ready outputs' buffers slower within their setup margin, and
-  the sclk leg into quadrant 0 slower (`flow/javelin/eco_port_trim.tcl`).
-  It gives variant r28w, the top that this sign-off covers. Variant r28v
-  was the same ECO without the port trims.
-- Variant r28w's whole `signoff run` (`--record`): **SIGNOFF OPEN**, 26
+  the buffers of the link ready and odd scan outputs slower within their
+  setup margin, and the sclk leg into quadrant 0 slower
+  (`flow/javelin/eco_port_trim.tcl`). It gives variant r28x, the top that
+  this sign-off covers. Variant r28v was the same ECO without the port
+  trims, and variant r28w without the scan outputs.
+- Variant r28x's whole `signoff run` (`--record`): **SIGNOFF OPEN**, 26
   checks passed, open only the listed routing, slack and electrical items
   (the record check does not apply to a run that records). Hold is met in
   every mode and corner (+3.7 ps at shift/FF); DRC, LVS, clocks, IR drop
   (1.761% and 1.993%), power, bench, gate-level simulation and mutants pass.
-  `make handoff` has run on it, with r28w's open items and pending rows in
-  its manifest. The hand-off trial on those views at SS (its third round, in
-  the run record "Integration trial of the hand-off views (first round)")
-  reproduces both levels' sign-off setup at f1/SS. Its plain sessions read
-  unconstrained endpoints in shift (14,885 on the quadrant's netlist, 11,035
-  on the top's views), and the quadrant's were not traced.
-- Listed misses of r28w, each in `signoff/pending` with its cause:
+  `make handoff` has run on it, with r28x's open items and pending rows in
+  its manifest. The hand-off trial on r28x's views at SS (its fourth round,
+  in the run record "Integration trial of the hand-off views (first
+  round)") reproduces both levels' sign-off setup at f1/SS. Its plain
+  sessions read 14,885 unconstrained endpoints in shift on the quadrant's
+  netlist, the registers behind clock gates, whose SE the shift constraints
+  hold at 1; the timer passes no edge through such a gate. Flat timing had
+  the same gap in shift and now holds the gates open there.
+- Listed misses of r28x, each in `signoff/pending` with its cause:
   - setup -13.3 ps at f1/SS on one path, `u_core_reset/top_early_rst_n`
     into quadrant 3's `core_rst_n` (quadrant 2's next), on SLVT cells
     throughout, launched on SLVT clock cells and captured behind quadrant
@@ -119,7 +122,7 @@ their last data flit" in `runs/` have the detail):
     one M6 short at quadrant 2's `vault0_bank_closed[10]` pin, the pin that
     shorted in quadrants 0 and 2 in runs r26 and r27.
   - the clock-switch pulse at the quadrant pins: 553.1 ps at SS and
-    543.8 ps at FF against 555.6 ps (switches within 5.37 cycles), below
+    543.8 ps at FF against 555.6 ps (switches within 5.55 cycles), below
     run r27v's 554.5 and 547.6 ps and run r21's 554.2 and 544.4 ps. The
     bound equals half the source period, so only a tree without any
     rise-to-fall difference meets it. Each threshold step of the ten
@@ -129,15 +132,16 @@ their last data flit" in `runs/` have the detail):
     +0.3 ps at FF, where +1.1 and +0.6 ps are needed), so the pulse needs
     a change of the trunk's cells.
   - flat timing across the hierarchy: setup -4.9 ps at f1/SS on the reset
-    path above (two clock gates' enables in quadrant 3), and hold -4.8 ps
-    at shift/FF on 32 endpoints (vault bank-closed inputs of quadrants 0
-    and 1, each behind one RVT input buffer, and `link0_ready` at
-    -3.3 ps), which the top's own timing on the quadrant's views reads
-    positive.
+    path above (two clock gates' enables in quadrant 3), and hold -14.9 ps
+    at shift/FF on 98 endpoints, with the clock gates held open: quadrant
+    1's `scan_in[0]`, 94 vault bank-closed inputs and `scan_out[1]` and
+    `[3]`, each behind RVT buffers at the top already, which the top's own
+    timing on the quadrant's views reads positive.
 - Against the top's last sign-off before the write-stamp change (run r23,
-  before its closing ECO): r28w is better in setup (-13.3 against
+  before its closing ECO): r28x is better in setup (-13.3 against
   -23.2 ps), slew (382.4 against 467.6 ps) and flat timing (-4.9 against
-  -35.4 ps setup, -4.8 against -18.3 ps shift hold), at r23's count of
+  -35.4 ps setup, -14.9 against -18.3 ps shift hold, though r23's was read
+  with the clock gates closed), at r23's count of
   wiring faults (5), has LVS without a short (r23 had one), meets the CCLK
   insertion (572.3 ps, r23 559.3 ps) and the skew across the hierarchy
   (88.5 ps, r23 90.2 ps), and keeps hold and IR drop. It is worse in the
@@ -152,8 +156,9 @@ their last data flit" in `runs/` have the detail):
   them, and the top's hold repair put ten buffers on each; the port trims
   make those buffers faster as far as the top's own hold allows, which took
   flat f1 setup there from -55.6 to over 0 ps. In shift, sclk reaches the
-  link capture registers through the quadrants' link clock muxes ahead of
-  the core trees, where flat timing counts the port budgets from.
+  link registers through the quadrants' link clock muxes ahead of the core
+  trees, where flat timing counts the port budgets from, so the link ready
+  and odd scan outputs' buffers are slower.
 - The wiring ECO (`make javelin-eco-reroute`, written for the strip nets and
   the wiring faults) has no routed result. On run r27 its detailed routing
   first stopped on a pin without an access point (DRT-1231) 30% into its
@@ -186,12 +191,12 @@ What is open, in order: the reset path into the quadrants (setup, one
 path, and flat setup on it) and the band's repeaters on the quadrants'
 band-facing outputs (slew), both in the next layout of the top; the
 clock-switch pulse, which needs a change of the trunk's cells; the wiring
-faults at the keep-out's west edge and at quadrant 2's pin; the vault
-bank-closed inputs that flat timing reads short in shift; a rehearsal of
+faults at the keep-out's west edge and at quadrant 2's pin; the inputs and
+scan outputs that flat timing reads short in shift; a rehearsal of
 `make signoff` from a clean clone; the views' clock pin edge and
-shift-mode arcs, and the unconstrained endpoints in shift of the hand-off
-trial; and the release (hand-off from a clean `make signoff`,
-tag v1.0).
+shift-mode arcs, and the hand-off trial's sessions in shift, which do not
+hold the clock gates open; and the release (hand-off from a clean `make
+signoff`, tag v1.0).
 
 ## Using the repository
 
@@ -210,7 +215,7 @@ of SIGNOFF PASS. `make model` also needs Debian's `rumur`.
 | `make quadrant-eco-hold` | a routed ECO for the quadrant's hold misses that thresholds can't mend (outside `make signoff` and CI; over 20 GB; not needed by run r26w; kept as at commit c811e35, last run on quadrant r10 as run r10e1 and not run since) |
 | `make signoff` | every level from a clean checkout to GDS, the top's threshold ECO (`make javelin-eco-vt`), `signoff run` on the quadrant and on the ECO's top, the hand-off views and the project's own scripts (hours; not yet rehearsed) |
 | `make javelin-grt-flat JAVELIN_GRT_FLAT=1` | flat timing's fixes on the top's global route, before detailed routing (`flow/javelin/grt_flat.tcl`): the global route's netlist and parasitics timed flat with the quadrant's, the swaps of `flow/javelin/flat_sizing.tcl` and buffers ahead of flat hold misses applied in a session of their own, and the global route made again; `make javelin-route` runs it first. Off by default until a routed run shows whether its global route's hold figures hold (run r23) |
-| `make javelin-eco-vt` | the top's closing ECO on its routed database by threshold swaps (faster twins for setup and slew, slower ones for hold, every wire kept), then the band's clock trim and the port trims for flat timing, then its final database, GDS and parasitics, as variant `<run>v` (`JAVELIN_ECO_VT_VARIANT` names another: r28w is `make javelin-eco-vt FLOW_VARIANT=r28 JAVELIN_ECO_VT_VARIANT=r28w QUADRANT_VARIANT=r26w`) |
+| `make javelin-eco-vt` | the top's closing ECO on its routed database by threshold swaps (faster twins for setup and slew, slower ones for hold, every wire kept), then the band's clock trim and the port trims for flat timing, then its final database, GDS and parasitics, as variant `<run>v` (`JAVELIN_ECO_VT_VARIANT` names another: r28x is `make javelin-eco-vt FLOW_VARIANT=r28 JAVELIN_ECO_VT_VARIANT=r28x QUADRANT_VARIANT=r26w`) |
 | `make javelin-eco-port-guards` | the port trims' guards on the ECO's variant: each bad list must stop the script (an ORFS session on its final database) |
 | `make javelin-eco-reroute` | a wiring ECO on the routed top: the slew violators' nets through the strip east of the keep-out routed again with M2 to M5 closed over the strip, and the nets of detailed routing's violations routed again (outside `make signoff` and CI; on run r27 its detailed routing stopped on DRT-1231, then was not converging, about 2,000 violations in its second pass; no routed result) |
 | `make javelin-eco` | a routed ECO with new cells on the routed top, from a sign-off folder (`JAVELIN_ECO_SIGNOFF`), with flat timing's swaps and hold pins where given; `ECO_DRY_RUN=1` on the ORFS run writes the edits without routing (outside `make signoff` and CI, as at commit 2877850; last run on run r23, where its detailed routing stopped on DRT-1231) |

@@ -276,12 +276,14 @@ the gates' enables untimed, because shift does not use them:
      set_false_path -to [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
    }
 
-The hand-off trial, whose sessions do not do this, read 14,885
-unconstrained endpoints on the quadrant's netlist in shift (13,400 scan
-inputs, 1,216 data inputs and 269 outputs, quadrant r26w), and a session
-with the gates open read none. The die has 5,057 gates. On the top's views the trial read
-11,035 in shift, the link-side registers, whose link clocks the shift
-constraints hold low (traced on run r20's hand-off). The 272
+Each opened SE pin then gives one warning that its value differs from the
+one propagated from ``scan_en``, as intended. Without this, the hand-off
+trial read 14,885 unconstrained endpoints on the quadrant's netlist in shift
+(13,400 scan inputs, 1,216 data inputs and 269 outputs, quadrant r26w), and
+with the gates open it read none there and none flat. The die has 5,057
+gates. On the top's views it still reads 1,044 in shift (variant r28x), the
+link ready and odd scan outputs and the quadrants' link pins, which the
+views, written in F1, clock from ``lclk`` where shift holds it low. The 272
 endpoints that run r14's views left unconstrained in every mode, the vault
 command bits 63 to 47, are no longer reported, because the top drives those
 bits low since the RTL ECO of commit bbfc18f.

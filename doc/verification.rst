@@ -1490,8 +1490,10 @@ behind a gate is then untimed, 13,400 scan inputs and 1,216 data inputs in
 one quadrant alone (quadrant r26w). The script therefore sets the SE pins of
 all 5,057 gates of the die to 0 by case analysis in its shift sessions,
 which lets the edge through, and leaves the gates' enables untimed, because
-shift does not use them. Each session prints its count of unconstrained
-endpoints, which was 0 in every mode at SS and FF on variant r28x.
+shift does not use them. The warning that each such pin gives against scan
+enable is counted on one line, not printed. Each session prints its count of
+unconstrained endpoints, which was 0 in every mode at SS and FF on variant
+r28x.
 Before this, the shift rows missed those registers, and the reference
 register of the shift budgets moved when they were counted (variant r28w:
 shift hold at FF -4.8 ps on 32 endpoints without them, -18.9 ps on 98 with

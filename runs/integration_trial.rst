@@ -240,4 +240,15 @@ figure of the table above came out the same, and the quadrant's layout
 check passed (``metal_outside_obstruction`` 0). It failed on the four
 counts of unconstrained endpoints in shift (14,885 on the quadrant's
 netlist, 11,035 on the top's views with and without reduction, 75,483 flat),
-because its sessions do not hold the clock gates open.
+because its sessions did not hold the clock gates open.
+
+``timing.tcl`` now opens every clock gate in its shift sessions, as the
+integration notes say, and counts the warnings that each opened SE pin gives
+against scan enable apart from the others. Run again in shift alone
+(``MODES=shift CORNERS=slow THREADS=5``, 451 s), the quadrant's netlist read
+no unconstrained endpoint (hold +21.6 ps, 1,129 gates opened) and flat none
+(hold -70.5 ps on 24, the reduced SPEF's). The top on the quadrant's views
+still read 1,044 (541 gates opened): ``link0_ready`` to ``link3_ready``, the
+odd ``scan_out`` ports and the quadrants' link pins, which the views, written
+in F1, clock from ``lclk`` where shift holds it low. Those two items failed,
+and are the views' shift-mode arcs that the README lists.

@@ -257,10 +257,16 @@ set failed [catch {
   rename ::flat_get_ports ::get_ports
 } message]
 set log [sta::redirect_string_end]
+set gate_notes 0
 foreach line [split $log "\n"] {
-  if {[regexp {^(Warning|Error)} $line]} {
+  if {[regexp {^Warning.*differs from constraint value of 0 on pin \S+/SE\.$} $line]} {
+    incr gate_notes
+  } elseif {[regexp {^(Warning|Error)} $line]} {
     puts $line
   }
+}
+if {$gate_notes > 0} {
+  puts "flat: $gate_notes clock gates' SE pins held at 0 against scan enable, as set above"
 }
 if {$failed} {
   stop "mode $mode: $message"

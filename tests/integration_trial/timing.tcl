@@ -37,8 +37,13 @@ proc counted {label script} {
   if {$code} {
     error "$label: $message"
   }
-  set warnings [regexp -all -line {^Warning} $text]
+  # An open clock gate's SE differs from scan enable on purpose
+  set gate_notes [regexp -all -line {^Warning.*differs from constraint value of 0 on pin \S+/SE\.$} $text]
+  set warnings [expr {[regexp -all -line {^Warning} $text] - $gate_notes}]
   record ${label}_warnings $warnings
+  if {$gate_notes > 0} {
+    record ${label}_open_gate_notes $gate_notes
+  }
   return $text
 }
 
@@ -129,6 +134,17 @@ set annotation [counted annotation {
 }]
 if {[regexp {Found\s+(\d+)\s+unannotated} $annotation -> unannotated]} {
   record unannotated_drivers $unannotated
+}
+
+# Open every clock gate in shift, as the integration notes say, because
+# the timer passes no edge through a gate whose SE is held at 1
+if {$mode eq "shift"} {
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  foreach cell $gates {
+    set_case_analysis 0 [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    set_false_path -to [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  }
+  record clock_gates_opened [llength $gates]
 }
 
 # Read the mode's constraints with the clocks propagated

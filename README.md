@@ -102,8 +102,10 @@ stamped at their last data flit" in `runs/` have the detail):
   round)") reproduces both levels' sign-off setup at f1/SS. Its plain
   sessions read 14,885 unconstrained endpoints in shift on the quadrant's
   netlist, the registers behind clock gates, whose SE the shift constraints
-  hold at 1; the timer passes no edge through such a gate. Flat timing had
-  the same gap in shift and now holds the gates open there.
+  hold at 1; the timer passes no edge through such a gate. Flat timing and
+  the trial's own sessions now hold the gates open in shift, and the trial
+  then reads none there but 1,044 on the top's views, whose link pins the
+  F1 views clock from `lclk`.
 - Listed misses of r28x, each in `signoff/pending` with its cause:
   - setup -13.3 ps at f1/SS on one path, `u_core_reset/top_early_rst_n`
     into quadrant 3's `core_rst_n` (quadrant 2's next), on SLVT cells
@@ -194,9 +196,8 @@ clock-switch pulse, which needs a change of the trunk's cells; the wiring
 faults at the keep-out's west edge and at quadrant 2's pin; the inputs and
 scan outputs that flat timing reads short in shift; a rehearsal of
 `make signoff` from a clean clone; the views' clock pin edge and
-shift-mode arcs, and the hand-off trial's sessions in shift, which do not
-hold the clock gates open; and the release (hand-off from a clean `make
-signoff`, tag v1.0).
+shift-mode arcs; and the release (hand-off from a clean `make signoff`, tag
+v1.0).
 
 ## Using the repository
 
